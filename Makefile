@@ -68,7 +68,7 @@ $(1)-scan: build/$(1)/6_scan.odb
 $(1)-cts: build/$(1)/7_cts.odb
 $(1)-grt: build/$(1)/8_grt.odb
 $(1)-route: build/$(1)/9_route.odb
-$(1)-finish: build/$(1)/final.odb build/$(1)/final.gds
+$(1)-finish: build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final_SS.spef
 .PHONY: $(1)-scan $(1)-cts $(1)-grt $(1)-route $(1)-finish
 
 build/$(1)/6_scan.odb: build/$(1)/5_place.odb flow/scripts/scan_stitch.tcl $$(STAGE_INPUTS.$(1))
@@ -85,10 +85,19 @@ build/$(1)/8_grt.odb: build/$(1)/7_cts.odb flow/scripts/global_route.tcl $$(STAG
 build/$(1)/9_route.odb: build/$(1)/8_grt.odb flow/scripts/detail_route.tcl $$(STAGE_INPUTS.$(1))
 	$$(call run_stage,$(1),9_route,$$(OPENROAD) flow/scripts/detail_route.tcl)
 
-build/$(1)/final.odb: build/$(1)/9_route.odb flow/scripts/finish.tcl flow/scripts/clock_report.tcl $$(STAGE_INPUTS.$(1))
+# Extraction writes each corner's SPEF and the timing reports of a routed stage, in a session of its own.
+build/$(1)/9_route_SS.spef: build/$(1)/9_route.odb flow/scripts/extract.tcl flow/scripts/clock_report.tcl $$(STAGE_INPUTS.$(1))
+	$$(call run_stage,$(1),9_route_extract,STAGE=9_route $$(OPENROAD) flow/scripts/extract.tcl)
+
+build/$(1)/final.odb: build/$(1)/9_route.odb build/$(1)/9_route_SS.spef flow/scripts/finish.tcl $$(STAGE_INPUTS.$(1))
 	$$(call run_stage,$(1),final,$$(OPENROAD) flow/scripts/finish.tcl)
 
-build/$(1)/final.v build/$(1)/final.def $(foreach corner,SS TT FF,build/$(1)/final_$(corner).spef): build/$(1)/final.odb
+build/$(1)/final.v build/$(1)/final.def: build/$(1)/final.odb
+
+build/$(1)/final_SS.spef: build/$(1)/final.odb flow/scripts/extract.tcl flow/scripts/clock_report.tcl $$(STAGE_INPUTS.$(1))
+	$$(call run_stage,$(1),final_extract,STAGE=final $$(OPENROAD) flow/scripts/extract.tcl)
+
+build/$(1)/final_TT.spef build/$(1)/final_FF.spef: build/$(1)/final_SS.spef
 
 build/$(1)/final.gds: build/$(1)/final.def flow/scripts/stream_gds.py
 	$$(call run_stage,$(1),final_gds,$$(PYTHON_EXE) flow/scripts/stream_gds.py $$< $$@ $(1))
@@ -218,6 +227,10 @@ signoff-early: build/pea_tile/4_gpl.odb
 ci-flow: check-gate check-gate-bad check-floorplan check-floorplan-bad signoff-early
 
 -include flow/pea_top/top.mk
+-include flow/timing/timing.mk
+-include flow/power/power.mk
+-include tests/bist_ring/bist.mk
+-include tests/scan_top/scan_top.mk
 
 # FUNCTION CHECKS
 # The bench at both levels (the tile is tested where it stands, in the top's bench) and the mutants.

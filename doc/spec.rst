@@ -717,6 +717,16 @@ as 60% of the cycle (750 ps) and a tile output leaves by 25% (312 ps). The
 south memory outputs also get a minimum output delay of -65 ps, so the tile
 repairs SRAM hold near its own pins (design review R8).
 
+The switch ports keep 15% of the cycle at each end (a maximum delay of
+1,062 ps outside the tile). Their minimum budget is split at 25 ps: a sending
+tile holds ``sw_send_*`` and ``sw_recv_sel`` at least 25 ps past the mean
+clock arrival at FF (a minimum output delay of -25 ps), and a receiving tile
+may count on ``sw_recv_*`` changing no earlier than that (a minimum input
+delay of 25 ps). With a split at 0 the receive pins needed two hold cells
+each at FF, which the 188 ps setup window at SS could not spare (hold
+-15.2 ps at FF with 37 ps of setup slack at SS on the routed tile), while
+the send pins held by 47 ps.
+
 Cross-array paths
 ~~~~~~~~~~~~~~~~~
 

@@ -14,8 +14,8 @@ gds = "build/pea_tile/final.gds"
 [[timing.port]]
 name = "sw_*"
 modes = ["func"]
-input_ns = [0.0, 1.062]
-output_ns = [0.0, 1.062]
+input_ns = [0.025, 1.062]
+output_ns = [-0.025, 1.062]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -55,6 +55,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = "sw_*"
+modes = ["shift"]
+input_ns = [0.025, 6.0]
+output_ns = [-0.025, 7.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
@@ -69,6 +77,15 @@ sdc = ["flow/sdc/pea_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/pea_tile.shift.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["line_rdata[10]", "line_rdata[11]", "line_rdata[12]", "line_rdata[13]", "line_rdata[14]", "line_rdata[15]",
+  "line_rdata[16]", "line_rdata[42]", "line_rdata[43]", "line_rdata[44]", "line_rdata[45]", "line_rdata[46]",
+  "line_rdata[47]", "line_rdata[48]", "line_rdata[96]", "line_rdata[97]", "line_rdata[98]", "line_rdata[99]",
+  "line_rdata[100]", "line_rdata[101]", "line_rdata[102]", "line_rdata[103]", "line_rdata[104]", "line_rdata[105]",
+  "line_rdata[136]", "line_rdata[137]"]
+reason = "slot fields that the slot's unit ignores: LU (slot 0) and SU (slot 1) addresses keep 10 bits and take ar from [19:17], so imm15 [14:10] and [16:15] go unread; the MAU (slot 3) has no aux field; the DSU (slot 4) reads aux [7:0]"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

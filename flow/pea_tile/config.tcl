@@ -39,8 +39,7 @@ set pdn_pin_layer M6
 
 # PLACEMENT
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx3_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
-set place_density 0.66
-set place_edge_padding {south 8}       ;# sites each side, for the hold cells of the memory ports
+set place_density 0.58                 ;# at 0.66 the middle of the tile packed to 70%, where global routing kept overflow
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2}
 
 # SCAN CHAINS
@@ -56,6 +55,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 # TIMING REPAIR
 set setup_margin 10                    ;# ps, for the loss from placement estimates to extraction
 set hold_margin 5
+set route_hold_margin 2                ;# after routing, whose extracted hold agreed with sign-off's to 1 ps
 # Hold passes: a delay cell and the setup slack, in ps, that it must leave. HB4 in RVT gives the most delay for
 # its area (38 ps at FF) and goes where setup has room. HB1 in SLVT (11 ps at FF) follows for the ports whose
 # windows are narrow across the corners, because its delay rises least from FF to SS (1.7 times, against 2.0 for
@@ -69,4 +69,8 @@ set hold_passes {
 set routing_adjustment 0.25            ;# share of each layer's tracks kept from the global router
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavor's own fillers, because the placer fills a gap only with cells of its neighbours' implant.
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

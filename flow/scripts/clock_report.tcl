@@ -7,7 +7,7 @@ proc report_clock_tree {path {period_share 0.05}} {
   set bar [expr {$period_share * $period}]
   puts $handle [format "clock %s, %d register clock pins, port skew bar %.1f ps (%.0f%% of the period)" \
     $name [dict size $pins] $bar [expr {100 * $period_share}]]
-  puts $handle [format "%-6s %9s %9s %9s %9s %14s  %s" corner min_ps mean_ps max_ps skew_ps off_mean_ps "registers over"]
+  puts $handle [format "%-6s %9s %9s %9s %9s %14s  %s" corner min_ps mean_ps max_ps skew_ps port_skew_ps "registers over"]
   dict for {corner mean} $means {
     set values {}
     dict for {pin corners} $pins {

@@ -1,5 +1,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
+# Read by the functional SDC, which then leaves scan_en free for the repair of the shift paths
+set ::flow_scan_free 1
 source flow/scripts/kit.tcl
 source flow/$level/config.tcl
 set_thread_count $::env(THREADS)

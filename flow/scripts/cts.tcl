@@ -8,8 +8,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # CLOCK TREE
+# The tree is built without the default non-default rule (double spacing). With it, global routing detoured the
+# register file's gated branches through the congested middle of the tile, and their latency rose 50 ps above
+# the estimate at SS.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets -apply_ndr none
 estimate_parasitics -placement
 
 # TIMING WITH THE TREE

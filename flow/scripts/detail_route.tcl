@@ -8,7 +8,7 @@ set drc_report $build/reports/9_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 
 # CHECKS
-tee -file $build/reports/9_route.txt {check_antennas -report_violating_nets}
+tee -file $build/reports/9_route.txt {check_antennas}
 set violations 0
 if {[file exists $drc_report]} {
   set handle [open $drc_report]

@@ -1,7 +1,66 @@
 source flow/scripts/common.tcl
 set ::clock_tree_built 1
-set corners {SS TT FF}
-load_stage 9_route $corners
+load_stage 9_route {SS FF} "" $build/9_route
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# POST-ROUTE REPAIR
+# Slew, setup and hold are repaired with the extracted wires. Every net whose pins changed, or whose cells were
+# resized or moved, loses its wires and is routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set connections {}
+foreach net [$block getNets] {
+  dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+}
+set cells_before [llength [get_cells *]]
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -verbose
+set cells_setup [llength [get_cells *]]
+set hold_margin $route_hold_margin
+repair_hold
+set hold_buffers [expr {[llength [get_cells *]] - $cells_setup}]
+repair_timing -setup -verbose
+detailed_placement
+global_connect
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set dirty [expr {![dict exists $connections $name] ||
+    [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getId }]]}]
+  foreach iterm [$net getITerms] {
+    if {$dirty} break
+    set inst [$iterm getInst]
+    set state [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $state} { set dirty 1 }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+utl::info FLW 50 "repair added [expr {[llength [get_cells *]] - $cells_before}] cells ($hold_buffers hold buffers), $changed nets routed again"
+global_route -end_incremental
+
+set drc_report $build/reports/final_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]
+  close $handle
+}
+if {$violations} {
+  write_db $build/final_failed.odb
+  error "routing after the repair left $violations violations, see $drc_report and final_failed.odb"
+}
 
 # FILL
 filler_placement $fill_cells
@@ -12,23 +71,3 @@ check_placement -verbose
 write_stage final
 write_def $build/final.def
 write_netlist $build/final.v
-
-# PARASITICS
-# The kit has one set of extraction rules, so every corner's SPEF carries the same RC.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $corners {
-  write_spef $build/final_$corner.spef
-}
-
-# TIMING WITH EXTRACTED WIRES
-read_parasitics $corners $build/final
-read_constraints flow/sdc/$level.func.sdc
-read_parasitics $corners $build/final
-
-# REPORTS
-source flow/scripts/clock_report.tcl
-set path $build/reports/final_clock.txt
-close [open $path w]
-report_clock_tree $path
-report_stage final

@@ -75,6 +75,8 @@ proc place_near {inst point} {
 # Each chain is ordered from its scan output backwards, so that its last flop stands nearest the output pin, which
 # has less of the cycle left than the input. The next flop is the nearest one left in the region, and a flop on
 # another clock branch (root or clock gate output) counts scan_branch_penalty further away.
+# No lockup latch is inserted. Every chain runs on the one clock, whose tree is balanced through the clock gates,
+# so a link between branches misses hold at FF by tens of ps at most, which hold repair mends with a delay cell.
 set penalty [expr {round($scan_branch_penalty * $dbu)}]
 set report {}
 set orders {}

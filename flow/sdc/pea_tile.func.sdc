@@ -15,9 +15,14 @@ set_timing_derate -late 1.05 -net_delay
 
 # FUNCTIONAL MODE
 # test_mode is a static pin, held low in functional operation. It gates the SRAM enables after their south
-# registers, so that shifting cannot enable a memory, and that path is timed in no mode. scan_en stays free here,
-# so that the flow also repairs the shift paths.
+# registers, so that shifting cannot enable a memory, and that path is timed in no mode.
 set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is low in functional operation and switches only in shift mode, which times it at the shift clock.
+# The flow leaves it free (flow_scan_free), so that its repair also sees the hold of the shift paths.
+if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -48,12 +53,15 @@ set_output_delay {*}$outside -min 0 $north_outputs
 # The switch runs from one tile's send register through the top's multiplexer to another tile's receive
 # register, up to about 550 um across the array, so the tile keeps 15% of the cycle at each end: the send
 # and select registers drive their pins directly, and the receive register sits at its pins.
+# The minimum budget is split at 25 ps, not at 0. The sending tile holds its switch pins 25 ps past the mean
+# clock arrival at FF, which its register's clock-to-output gives with room (47 ps at FF on the routed tile), so
+# the receive pins need no hold cells that would eat their 188 ps setup window at SS.
 set switch_inputs [get_ports {sw_recv_data* sw_recv_valid}]
 set switch_outputs [get_ports {sw_send_* sw_recv_sel*}]
 set_input_delay {*}$outside -max [expr {round(0.85 * $period)}] $switch_inputs
-set_input_delay {*}$outside -min 0 $switch_inputs
+set_input_delay {*}$outside -min 25 $switch_inputs
 set_output_delay {*}$outside -max [expr {round(0.85 * $period)}] $switch_outputs
-set_output_delay {*}$outside -min 0 $switch_outputs
+set_output_delay {*}$outside -min -25 $switch_outputs
 
 # SOUTH: line memory and data banks
 # Read data leaves the SRAM 218 ps after its clock, 240 ps with the 10% derate, and its clock runs 70 ps behind

@@ -35,13 +35,23 @@ set outside [at_mean_arrival clk]
 set input_delay [expr {round(0.60 * $period)}]
 set output_delay [expr {round(0.75 * $period)}]
 
-# NORTH: broadcast, reset, index strap, switch, flags, scan
-set north_inputs [get_ports {rst_n_in bc_* pe_index* sw_recv_data* sw_recv_valid scan_in*}]
-set north_outputs [get_ports {sw_send_* sw_recv_sel* flag_out* bank_conflict scan_out*}]
+# NORTH: broadcast, reset, index strap, flags, scan
+set north_inputs [get_ports {rst_n_in bc_* pe_index* scan_in*}]
+set north_outputs [get_ports {flag_out* bank_conflict scan_out*}]
 set_input_delay {*}$outside -max $input_delay $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max $output_delay $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
+
+# NORTH: cluster switch
+# As in functional mode, the minimum budget is split at 25 ps: the sending tile holds its switch pins 25 ps past
+# the mean clock arrival, and the receiving tile counts on that.
+set switch_inputs [get_ports {sw_recv_data* sw_recv_valid}]
+set switch_outputs [get_ports {sw_send_* sw_recv_sel*}]
+set_input_delay {*}$outside -max $input_delay $switch_inputs
+set_input_delay {*}$outside -min 25 $switch_inputs
+set_output_delay {*}$outside -max $output_delay $switch_outputs
+set_output_delay {*}$outside -min -25 $switch_outputs
 
 # SOUTH: line memory and data banks
 # Read data leaves the SRAM 218 ps after its clock, 240 ps with the 10% derate, and its clock runs 70 ps behind
