@@ -262,3 +262,25 @@ ci-top-early: ci-flow
 
 .PHONY: ci ci-function-top ci-function-tile xcheck xcheck-bad ci-top-early
 ci: ci-function-top ci-function-tile xcheck xcheck-bad ci-flow ci-top-early
+
+# FULL SIGN-OFF
+# Every level from the RTL to GDS, the sign-off command at each level and the project's own checks. Each step
+# runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_STEPS := \
+  "$(MAKE) pea_tile-finish" \
+  "$(MAKE) pea_tile-views TILE_VIEW_SOURCE=final" \
+  "$(MAKE) pea_top-finish" \
+  "$(SIGNOFF) run signoff/pea_tile.toml --out build/signoff/pea_tile" \
+  "$(SIGNOFF) run signoff/pea_top.toml --out build/signoff/pea_top" \
+  "$(MAKE) pea_tile-scan-sim pea_tile-scan-sim-bad SCAN_NETLIST=build/pea_tile/final.v" \
+  "$(MAKE) pea_top-scan-sim pea_top-scan-sim-bad" \
+  "$(MAKE) flat-timing flat-timing-bad" \
+  "$(MAKE) power-ratios power-ratios-bad slvt-share slvt-share-bad ir-maps" \
+  "$(MAKE) bist-ring bist-ring-bad" \
+  "$(MAKE) xcheck-bad"
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do echo "== $$step"; sh -c "$$step" || failed="$$failed\n  $$step"; done; \
+	  if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi; echo "make signoff: every step passed"
+
+.PHONY: signoff

@@ -3,7 +3,7 @@ Tile routing and first sign-off
 
 Runs: ``make pea_tile-finish`` (scan stitch, clock tree, global route,
 detailed route, post-route repair, fill, extraction and GDS), 4 threads a
-tool run, then ``signoff run signoff/pea_tile.toml --out
+tool run, then ``signoff run signoff/pea_tile.toml --record --out
 build/signoff/pea_tile``. Reports: ``build/pea_tile/reports/`` (``cts.txt``,
 ``8_grt.txt``, ``8_grt_clock.txt``, ``9_route.txt``, ``final_timing.txt``,
 ``final_clock.txt``, ``scan_chains.txt``).
@@ -43,6 +43,36 @@ Three changes followed, each judged at global route:
 
 Detailed routing of the new layout took 46 minutes and ended with no
 violation (13,606 after its first pass, 4,615 after the second).
+
+Post-route repair
+-----------------
+
+The routed tile was extracted in a session of its own (``9_route_SS.spef``),
+since extraction drops the router's patches from the database it runs in.
+With the extracted wires it missed setup by 8.0 ps at SS (three
+``line_wdata`` outputs behind their hold cells and two ``scan_en`` paths) and
+hold by 15.2 ps at FF. The hold misses were the 33 switch receive registers:
+
+.. code-block:: text
+
+   sw_recv_data[0] -> u_dsu.recv_data_e8[0]/D   hold at FF  -15.23 ps
+   same path, setup at SS                                  +37.26 ps
+   sw_recv_data[0] -> u_dsu.recv_data_e8[0]/D   hold cells: HB1 (SLVT), 9.5 ps at FF, 19 ps at SS
+
+Each receive register needed two more HB1 cells at FF, which cost 38 ps at
+SS, so the repair could not close them within the setup window of 188 ps
+that the switch budget leaves. The send pins of the same tile held by 47 ps
+at FF against a minimum output delay of 0. The minimum budget of the switch
+ports was therefore split at 25 ps in both modes (minimum input delay 25 ps,
+minimum output delay -25 ps), and ``finish.tcl`` ran again from the routed
+database: 10 cells (9 hold buffers), 110 nets routed again, 0 violations
+after 10 minutes of detailed routing.
+
+``scan_en`` is low in functional operation, so the functional SDC holds it
+at 0 by case analysis in sign-off. The flow leaves it free (the variable
+``flow_scan_free``), so that its hold repair still sees the shift paths. The
+flow's own report therefore still lists ``scan_en`` paths at -10.4 ps, which
+sign-off does not time in functional mode.
 
 Hold repair
 -----------
@@ -140,3 +170,43 @@ Figures
      - 0
      - 3,307
      - 57%
+   * - post-route repair, extracted
+     - +1.8 / 0 (sign-off)
+     - +3.2 / 0 (sign-off)
+     - --
+     - 0
+     - 3,279
+     - 56.5%
+
+Sign-off
+--------
+
+The first full sign-off run on the repaired tile failed two checks:
+
+* ``structure``: 26 bits of ``line_rdata`` are read by nothing. They are
+  slot fields that the slot's unit ignores (LU and SU immediate bits [14:10]
+  and bits [16:15], which the 10-bit PE address and the ``ar`` field in
+  [19:17] leave unused, the MAU's ``aux`` field, and DSU ``aux`` bits [9:8]).
+  They are listed under ``[[allow]]`` with that reason.
+* ``slack``: hold in shift mode missed by 16.2 ps at FF on the switch receive
+  registers, because the shift SDC still split the switch's minimum budget
+  at 0. It now splits it at 25 ps as the functional SDC does.
+
+The second run gave SIGNOFF PASS, 26 checks passed and 8 not applicable
+(``runs/signoff.csv`` holds its figures):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   figures: setup_slack_ns=0.001815 hold_slack_ns=0.003219 power_mw=5.6645
+            ir_drop_pct=0.191 cell_area_um2=3279.5 utilisation_pct=56.53
+            placed_cells=22553 clock_latency_ns=0.290 port_skew_ns=0.046
+   SIGNOFF PASS pea_tile
+
+Setup is tightest at SS in functional mode (+1.8 ps) and hold at FF
+(+3.2 ps). The IR figure is the sign-off command's, at full load with the
+tile fed over its M6 pins; the drop at 1.25 times full load is in the power
+run record.
