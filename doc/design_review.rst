@@ -151,8 +151,11 @@ finding stays open until that run passes.
        to ``addr_in`` at FF, 38 ps came from the delay buffer, and the top
        took 4,044 hold buffers. R8's delay works against its own aim.
      - moderate
-     - Open. Hanging the SRAM clocks one or two levels higher on the
-       register tree (earlier) cuts hold repair and shortens the read path;
-       the write path has setup room for it. To be decided from the next
-       clock tree run.
+     - Fixed: the SRAM clocks are taken off the macro tree and aimed
+       40 ps before the mean register arrival, not 70 ps after it. On the
+       same top layout, the plan's delay left 2,512 SRAM inputs missing hold
+       before repair (worst -107.3 ps at FF) and took 4,607 hold buffers; the
+       earlier clock left 54 (worst -24.5 ps) and took 592, and the worst
+       read setup after repair was +268.5 ps against +230.1 ps
+       (run record *Top routing*).
      - top hold at FF after the clock tree, with the hold buffer count

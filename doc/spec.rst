@@ -634,8 +634,9 @@ Test
 
 Scan is full scan with ``SDFHx*`` flops, which have no asynchronous reset.
 Each tile has eight chains stitched by location, and the top's eight chains
-pass through the tiles in index order. ``clk_ring`` flops form their own
-chain (``scan_ring_in`` to ``scan_ring_out``). No chain ends on a
+pass through the tiles in index order and then through a region of the
+top's own flops. ``clk_ring`` flops form their own chain (``scan_ring_in``
+to ``scan_ring_out``, on the east edge beside the ring ports). No chain ends on a
 synchronizer's first stage. The scan ports are declared in the RTL with their
 outputs tied low, and are connected when the chains are stitched.
 
@@ -684,10 +685,10 @@ Clock tree
 The top tree enters at the west edge and runs as a spine along the centre
 band to the eight tile clock pins (south edge, centre of each tile), the top
 flops and the 24 SRAM clocks. The SRAM clocks are taken off the macro tree
-and hung on the register tree after it is built. The plan delayed them about
-70 ps (design review R8); the first top clock tree showed that the delay adds
-to the hold that the SRAM inputs need (design review S6), so the SRAM clock
-arrival is to be set again from the next clock tree run. The top balances its
+and hung on the register tree after it is built, aimed 40 ps before the mean
+register arrival. The plan delayed them about 70 ps (design review R8), but
+that delay adds to the hold that the SRAM inputs need, and the earlier clock
+took 592 hold buffers against 4,607 (design review S6). The top balances its
 tile pins to the latency that the tile's timing views give.
 
 Power grid
@@ -739,8 +740,8 @@ Cross-array paths
   pin.
 * Broadcast: BC0 to BC1 about 200 um, BC1 to a tile input register up to
   about 320 um.
-* Line memory read: SRAM clock to output 218 ps, 240 ps with derate, plus the
-  70 ps clock delay, then wire to the VL register.
+* Line memory read: SRAM clock to output 218 ps, 240 ps with derate, from a
+  clock 40 ps before the register mean, then wire to the VL register.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -765,9 +766,32 @@ than 28,000 and 32 comes nearest, so ``RF_ENTRIES`` is 32. The top came to
 
 The tile is 67.0 um wide, held at 66 um or more so that its pitch with a
 12 um gap (78.9 um) matches the memory strip of two banks, one line memory
-and two 6.1 um pin channels. At 56% utilization its placed cell area of
-3,038 um2 needs a height of 83.16 um, so the tile is 1.24 tall to 1 wide
-rather than about 1.4. The top's die is then 327.4 x 308.9 um.
+and two 6.1 um pin channels. At 83.16 um of height its placed cells
+(3,038 um2) filled 56% of the core, but the clock tree and hold repair took
+them to 61%, and detailed routing did not converge on M2 and M3. The tile's
+outline is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization
+     - Shape
+   * - ``pea_tile``
+     - 67.0 x 89.91 (329 rows)
+     - 65.88 x 88.83
+     - 52% placed (3,052 um2), 56.5% routed (3,279 um2)
+     - 1.34 tall to 1 wide
+   * - ``pea_top``
+     - 327.402 x 322.380
+     - die less 0.54 um on each side
+     - --
+     - two rows of four tiles with their memory strips
+
+The routed figures are those of the tile's sign-off run. The top's die
+follows from the tile's outline, the memories and the 12 um channels.
 
 Power workloads
 ---------------

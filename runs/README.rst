@@ -99,3 +99,53 @@ this table.
      - not run
      - 71,410 with macros
      - 33,512
+   * - tile_route (83.16 um)
+     - tile
+     - detailed route
+     - --
+     - --
+     - --
+     - 0 after two rounds
+     - 21,684 after the first pass, stopped
+     - 3,302 (61%)
+     - --
+   * - tile_route
+     - tile
+     - detailed route, extracted
+     - -8.0
+     - -21.1
+     - -15.2
+     - 0
+     - 0
+     - 3,307 (57%)
+     - 22,543
+   * - tile_route, sign-off
+     - tile
+     - post-route repair
+     - +1.8
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 3,279 (56.5%)
+     - 22,553
+   * - top_route
+     - top
+     - global route, after repair
+     - 0
+     - 0
+     - +4.4
+     - 0
+     - 287 after seven detailed-route passes, stopped
+     - 74,698 with macros
+     - about 35,390
+   * - power (own scripts)
+     - tile, top
+     - routed tile, top at global route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle 22.7% / 23.3%, partial 37.9% / 39.0%
+     - --

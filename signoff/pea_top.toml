@@ -1,4 +1,5 @@
-include = "signoff/pea_top.limits.toml"
+# The bumps' feed points on M9, written by make pea_top-bumps from the power grid.
+include = ["signoff/pea_top.limits.toml", "signoff/pea_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -55,6 +56,14 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# CLOCK CROSSINGS
+# Status bits from clk to clk_ring and the ring's requests back each enter a two-flop synchronizer (sync_2ff)
+# of the receiving clock.
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_ack", "bist_busy", "bist_done", "bist_request", "conflict_clear", "u_ring.g_sync[*].u_sync.d"]
+reason = "every signal between clk and clk_ring passes a sync_2ff of the receiving clock"
 
 [[mode]]
 name = "func"

@@ -1149,13 +1149,19 @@ package pea_model_pkg;
     endfunction
 
     // CORE RESET
+    // A write due at edge w, of an operation accepted before the reset's first edge e, is open when w falls
+    // in e to e + 3.
+    function bit reset_window(longint w, longint e);
+      return w >= e && w <= e + 3;
+    endfunction
+
     function void core_reset_edge(longint e);
       xv_rec x;
       logic [31:0] s;
       if (rst_cnt > 0 || !core_known) begin
         dma_reset_grants(e);
 
-        // first edge of a reset: effects that were still to come are undefined
+        // first edge of a reset: a write still to come may take place up to edge e + 3, and never later
         for (int i = 0; i < DEPTH; i++) begin
           x = xv[i];
           if (x == null)
@@ -1167,27 +1173,28 @@ package pea_model_pkg;
               lose_pe(p);
               continue;
             end
-            if (x.iss[p][U_ALU] && x.edge_t + 8 >= e)
+            if (x.iss[p][U_ALU] && reset_window(x.edge_t + 8, e))
               lose_reg(p, int'(x.slot[p][U_ALU][24:20]), 0);
-            if ((x.iss[p][U_MAU] || x.iss[p][U_DSU]) && x.edge_t + 9 >= e) begin
+            if ((x.iss[p][U_MAU] || x.iss[p][U_DSU]) && reset_window(x.edge_t + 9, e)) begin
               if (x.iss[p][U_MAU])
                 lose_reg(p, int'(x.slot[p][U_MAU][24:20]), 0);
               if (x.iss[p][U_DSU])
                 lose_reg(p, int'(x.slot[p][U_DSU][24:20]), 0);
             end
-            if (x.iss[p][U_MAU] && x.edge_t + 8 >= e)
+            if (x.iss[p][U_MAU] && reset_window(x.edge_t + 8, e))
               acc_k[p] = 0;
-            if (x.iss[p][U_LU] && x.edge_t + 11 >= e) begin
+            if (x.iss[p][U_LU]) begin
               s = x.slot[p][U_LU];
-              lose_reg(p, int'(s[24:20]), 1);
-              if (x.edge_t + 7 >= e)
+              if (reset_window(x.edge_t + 11, e))
+                lose_reg(p, int'(s[24:20]), 1);
+              if (reset_window(x.edge_t + 7, e))
                 ar_k[p][int'(s[19:17])] = 0;
             end
-            if (x.iss[p][U_SU] && x.edge_t + 9 >= e) begin
+            if (x.iss[p][U_SU]) begin
               s = x.slot[p][U_SU];
-              if (x.edge_t + 7 >= e)
+              if (reset_window(x.edge_t + 7, e))
                 ar_k[p][int'(s[19:17])] = 0;
-              if (s[28:25] <= 4'd1) begin
+              if (s[28:25] <= 4'd1 && reset_window(x.edge_t + 9, e)) begin
                 if (x.edge_t + 7 >= e)
                   lose_word(p, '0, 0);
                 else
@@ -1199,7 +1206,7 @@ package pea_model_pkg;
         end
         for (int p = 0; p < NPE; p++)
           for (int l = 0; l < 64; l++)
-            if (lv_done_edge[p][l] + 4 >= e)
+            if (reset_window(lv_done_edge[p][l] + 4, e))
               line_k[p][l] = 0;
         for (int k = 0; k < 2; k++)
           dq[k].delete();

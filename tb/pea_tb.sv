@@ -1506,7 +1506,59 @@ module pea_tb;
       st.dma_rd(0, 3, 1, 40 + i);
     end
     dump_registers(10, 11, 100);
+
+    // writes due after e + 3, from XVs at E6 to E10 when the reset reaches the tiles at e + 3, then at E4 to E7
+    reset_late_writes(5, 3);
+    reset_late_writes(4, 1);
     finish_test();
+  endtask
+
+  // A run of n XVs, back to back, with its last XV accepted `last` cycles before a one-cycle reset at edge e.
+  // Each XV loads a register pair, writes one register from the ALU and a pair from the MAU and DSU, and
+  // stores a bank word, all of their own, so that every write due after e + 3 shows if it takes place. The
+  // reset lasts one cycle because a longer one clears each pipeline stage again at the next edge, and would
+  // hide a stage that misses its own reset.
+  task automatic reset_late_writes(int n, int last);
+    logic [4:0][31:0] sl;
+    longint           x0, e;
+    for (int r = 0; r < 32; r++)
+      st.one(w_li(r, 20'h0A000 + 20'(37 * r)));
+    st.one(st.mau(8, 0, 0, 0));
+    st.one(st.stw(2, 0, 7, 0));
+    st.one(st.stw(2, 0, 6, 512));
+    for (int p = 0; p < NPE; p++)
+      for (int i = 0; i < n; i++) begin
+        st.dma_wr(p % 2, p, 0, i, {st.rnd32(), st.rnd32()});
+        st.dma_wr((p + 1) % 2, p, 1, 48 + i, {st.rnd32(), st.rnd32()});
+      end
+    wait_dma();
+    for (int i = 0; i < n; i++) begin
+      sl[0] = st.ldw(3, 6 * i, 7, 2 * i);
+      sl[1] = st.stw(1, 30, 6, 2 * (48 + i));
+      sl[2] = w_li(6 * i + 4, 20'h05000 + 20'(i));
+      sl[3] = st.mau(5, 6 * i + 2, 0, 0);
+      sl[4] = st.dsu(4, 6 * i + 3, 31, 0, i + 1);
+      st.lv(50 + i, sl, 5'h1F);
+    end
+    drain();
+
+    x0 = cycle;
+    for (int i = 0; i < n; i++)
+      st.xv(50 + i);
+    at_cycle(x0 + n - 1 + last);
+    e = cycle;
+    rst_ctl = 1'b0;
+    st.bc_q.delete();
+    at_cycle(e + 1);
+    rst_ctl = 1'b1;
+    while (flag_ready !== 1'b1)
+      @(posedge clk);
+
+    dump_registers(0, 14, 128);
+    for (int p = 0; p < NPE; p++)
+      for (int i = 0; i < n; i++)
+        st.dma_rd((p + i) % 2, p, 1, 48 + i);
+    wait_dma();
   endtask
 
   // LINK RESET

@@ -59,3 +59,58 @@ proc bump_origin {length} {
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx3_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 set place_density 0.5
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2}
+
+# SCAN CHAINS
+set tiles 8
+set scan_chains 8
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_branch_penalty 1.5            ;# um added to a link between clock branches
+set tile_scan_order [expr {[info exists ::env(TILE_SCAN_ORDER)] ? $::env(TILE_SCAN_ORDER) : "build/pea_tile/reports/scan_order.txt"}]
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 10                ;# registers
+set clock_cluster_diameter 20            ;# um
+set clock_macro_cluster_size 2           ;# tiles and clock gates
+set clock_macro_cluster_diameter 50      ;# um
+set clock_gate_cell ICGx4_ASAP7_75t_R
+set clock_slew_limit 55                  ;# ps at SS, about 40 at TT
+set clock_split_buffer BUFx12_ASAP7_75t_L
+# The SRAM clocks are set 40 ps ahead of the registers' mean arrival at SS, inside the window that SRAM input
+# hold and read data hold leave (design review S6).
+set sram_clock_offset [expr {[info exists ::env(SRAM_CLOCK_OFFSET)] ? $::env(SRAM_CLOCK_OFFSET) : -40}]
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_buffer_ps 35              ;# at SS, into the SRAM's 25 fF clock pin
+set sram_clock_wire_ps 1.0               ;# ps per um from the buffer to the SRAM
+set sram_clock_reach 80                  ;# um, longest wire from a buffer to its SRAM
+set sram_clock_tolerance 25              ;# ps at SS, of an SRAM clock from its target
+
+# Branch balance
+set balance_bar 62.5                     ;# ps, 5% of the period: the port registers' bar around their mean
+set balance_margin 20
+set balance_tolerance 10
+set balance_buffer BUFx4f_ASAP7_75t_R
+set balance_passes 6
+
+# TIMING REPAIR
+set setup_margin 10                      ;# ps, for the loss from placement estimates to extraction
+set hold_margin 5
+set route_hold_margin 2
+# Hold passes as in the tile: HB4 in RVT where setup keeps 40 ps, then HB1 in SLVT.
+set hold_passes {
+  {HB4xp67_ASAP7_75t_R 40}
+  {HB1xp67_ASAP7_75t_SL 0}
+}
+
+# ROUTING
+# Share of each layer's tracks kept from the global router. At 0.25 it was still removing overflow after 20
+# extra iterations (45 minutes), at 0.15 it converged in 9.
+set routing_adjustment 0.15
+
+# FILL
+# Each flavor's own fillers, because the placer fills a gap only with cells of its neighbours' implant.
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,5 +1,5 @@
 source flow/scripts/common.tcl
-load_stage 5_place {SS FF}
+load_stage 6_scan {SS FF}
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
@@ -30,88 +30,197 @@ foreach iterm $sram_clock_pins {
 }
 utl::info FLW 30 "[llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 
+# CLOCK GATES
+# An ICGx1 drove its branch's first buffer with 330 ps of slew at SS, so every gate is taken to clock_gate_cell.
+# The gates are then held in place: legalizing the tree's buffers in the crowded bands moved one by 26 um, and
+# its branch by 50 ps.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $gate_master }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { $inst setPlacementStatus FIRM }
+}
+estimate_parasitics -placement
+
 # CLOCK TREE
 # The tiles' clock pins are balanced against the registers with the insertion delay that the tile's Liberty
 # view gives, by delay buffers ahead of the register tree.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
   -repair_clock_nets -apply_ndr none
+detailed_placement
+set ::clock_tree_built 1
+read_constraints flow/sdc/$level.func.sdc
 estimate_parasitics -placement
+
+source flow/pea_top/balance.tcl
+split_leaves
+estimate_parasitics -placement
+balance_branches {estimate_parasitics -placement}
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM clock goes to the nearest net of the tree that clocks registers with no clock gate between, and is
-# delayed there by about 70 ps at SS. The read path keeps its budget, since a tile input may arrive as late as
-# 60% of the cycle.
-proc register_leaves {net} {
-  set leaves {}
-  set registers 0
+# Each SRAM clock gets a buffer of its own, which stands at a pin of the ungated tree and drives the wire to the
+# SRAM, so no tree net carries a long branch. The pin is the one whose arrival at SS, plus the buffer and about
+# 1 ps for each um of wire, comes nearest sram_clock_offset from the registers' mean. A later SRAM clock adds to
+# the hold of every SRAM input and takes from the read path, and one more than about 120 ps early breaks the
+# hold of the read data (design review S6).
+proc arrival_ps {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]}]
+}
+
+proc tree_pins {net} {
+  set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    set name [$master getName]
-    if {[string match BUF* $name]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} { lappend leaves {*}[register_leaves [$output getNet]] }
-    } elseif {[string match SDF* $name] || [string match DFF* $name]} {
-      incr registers
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $::sram_cells || $master eq "pea_tile" || [string match ICG* $master]} continue
+    lappend pins $iterm
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[tree_pins $output] }
     }
   }
-  if {$registers} { lappend leaves $net }
-  return $leaves
+  return $pins
 }
 
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [lrange [$iterm getAvgXY] 1 2]
-    }
-  }
-  error "net [$net getName] has no driver"
+lassign [::clock_arrival::measure clk] name pins means
+set target [expr {1e12 * [dict get $means SS] + $sram_clock_offset}]
+set taps {}
+foreach iterm [tree_pins $clock_net] {
+  lappend taps [list $iterm [lrange [$iterm getAvgXY] 1 2] \
+    [arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" SS]]
 }
 
-set leaves [register_leaves $clock_net]
-set sram_clock_sources {}
-foreach iterm $sram_clock_pins {
+# The tap that brings an SRAM clock nearest the aim, by the estimate, as {miss pin point}.
+proc choose_tap {iterm aim} {
+  global taps sram_clock_reach sram_clock_buffer_ps sram_clock_wire_ps
   lassign [lrange [$iterm getAvgXY] 1 2] x y
-  set nearest ""
-  foreach leaf $leaves {
-    lassign [driver_location $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
+  set best ""
+  foreach tap $taps {
+    lassign $tap pin point arrival
+    set length [microns [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]]
+    if {$length > $sram_clock_reach} continue
+    set miss [expr {abs($arrival + $sram_clock_buffer_ps + $sram_clock_wire_ps * $length - $aim)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $pin $point] }
   }
-  $iterm connect [lindex $nearest 1]
-  dict set sram_clock_sources [[$iterm getInst] getName] [[lindex $nearest 1] getName]
+  if {$best eq ""} { error "no tree pin within $sram_clock_reach um of [[$iterm getInst] getName]" }
+  return $best
 }
-estimate_parasitics -placement
 
-# A BUFx4f drives the SRAM's 25 fF clock pin with a sharp edge, and its own delay is close to the target.
+proc tap_buffer {buffer tap} {
+  lassign $tap miss pin point
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [$pin getNet]
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+}
+
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_buffers {}
+set aims {}
 set count 0
 foreach iterm $sram_clock_pins {
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins [[$iterm getInst] getName]/clk] \
-    -location [list [microns $x] [microns $y]] -buffer_name sram_clock_delay_$count -net_name sram_clock_$count
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$count]
+  tap_buffer $buffer [choose_tap $iterm $target]
+  set sram_net [odb::dbNet_create $block sram_clock_$count]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  lappend sram_buffers $buffer
+  lappend aims $target
   incr count
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The estimate misses by up to 100 ps where legalization moves a buffer or a tap net is slow, so each SRAM
+# whose clock lands more than sram_clock_tolerance from the target is tapped again, aiming off by its miss.
+# The measure brings the arrivals up to date after the edits.
+for {set pass 0} {$pass < 3} {incr pass} {
+  ::clock_arrival::measure clk
+  set moved 0
+  set next {}
+  foreach iterm $sram_clock_pins buffer $sram_buffers aim $aims {
+    set error [expr {[arrival_ps [[$iterm getInst] getName]/clk SS] - $target}]
+    if {abs($error) > $sram_clock_tolerance} {
+      set aim [expr {$aim - $error}]
+      tap_buffer $buffer [choose_tap $iterm $aim]
+      incr moved
+    }
+    lappend next $aim
+  }
+  set aims $next
+  if {!$moved} break
+  detailed_placement
+  estimate_parasitics -placement
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# TREE CELLS HELD
+# In the first pass, timing repair resized clock gates and legalization moved them, which spread the gated
+# branches by up to 100 ps. The tree stays as it is from here on.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|delaybuf|clkload|sram_clock_buffer)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+estimate_parasitics -placement
+
 # TIMING WITH THE TREE
 # The port budgets count from the mean arrival at the registers, which only exists once the tree is built.
-set ::clock_tree_built 1
 read_constraints flow/sdc/$level.func.sdc
 estimate_parasitics -placement
 set cells_before [llength [get_cells *]]
 
+# HOLD BEFORE REPAIR
+# Hold slack at FF by kind of endpoint, for the record. No lockup latch stands between clock branches in the scan
+# chains, so their links are counted on their own.
+proc hold_record {} {
+  global block sram_cells
+  set kinds {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match SDFH* $name]} {
+      dict lappend kinds "scan inputs" "[$inst getName]/SI"
+      dict lappend kinds "register data" "[$inst getName]/D"
+    } elseif {$name in $sram_cells || $name eq "pea_tile"} {
+      set kind [expr {$name eq "pea_tile" ? "tile inputs" : "SRAM inputs"}]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk"} continue
+        set pin "[$inst getName]/[$mterm getName]"
+        dict lappend kinds [expr {[string match scan_in* [$mterm getName]] ? "scan inputs" : $kind}] $pin
+      }
+    }
+  }
+  set lines {}
+  dict for {kind pins} $kinds {
+    set worst 0.0
+    set missed 0
+    foreach pin $pins {
+      set slack [get_property [get_pins $pin] slack_min]
+      if {$slack eq "" || abs($slack) > 1e6} continue
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} { incr missed }
+    }
+    lappend lines [format "  %-14s %5d pins, %5d below zero, worst %.1f ps" $kind [llength $pins] $missed $worst]
+  }
+  return $lines
+}
+set hold_before [hold_record]
+
 # REPAIR
-# Hold repair may use the kit's delay cells, which the placement list bars with the other fractional sizes.
-set setup_margin 10
-set hold_margin 5
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -setup -setup_margin $setup_margin -verbose
 set cells_setup [llength [get_cells *]]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use $hold_cells
+repair_hold
 set hold_buffers [expr {[llength [get_cells *]] - $cells_setup}]
 repair_timing -setup -setup_margin $setup_margin -verbose
 global_connect
@@ -126,46 +235,32 @@ source flow/scripts/clock_report.tcl
 set path $build/reports/cts.txt
 set handle [open $path w]
 puts $handle "cells before repair $cells_before, after setup repair $cells_setup, hold buffers $hold_buffers"
+puts $handle "hold at FF before repair"
+puts $handle [join $hold_before "\n"]
 
-# Tiles against the registers, and SRAM clocks against their leaves
-proc view_latency {corner} {
-  global tile_views
-  set handle [open $tile_views/pea_tile_$corner.lib]
-  set text [read $handle]
-  close $handle
-  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "no max_clock_tree_path on clk in the $corner view"
-  }
-  return $value
-}
-
-proc arrival_ps {pin_name corner} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]}]
-}
-
+# Tiles and SRAM clocks against the registers
 lassign [::clock_arrival::measure clk] name pins means
 foreach corner {SS FF} {
-  set latency [view_latency $corner]
+  set latency [tile_latency $corner]
   set mean [expr {1e12 * [dict get $means $corner]}]
   puts $handle [format "%s: register mean %.1f ps, tile view latency %.1f ps" $corner $mean $latency]
-  for {set pe 0} {$pe < 8} {incr pe} {
+  for {set pe 0} {$pe < $tiles} {incr pe} {
     set arrival [arrival_ps u_tile_$pe/clk $corner]
     puts $handle [format "  u_tile_%d clk %.1f ps, internal registers %.1f ps, %+.1f ps from the mean" \
       $pe $arrival [expr {$arrival + $latency}] [expr {$arrival + $latency - $mean}]]
   }
-  set delays {}
   set offsets {}
-  dict for {sram leaf} $sram_clock_sources {
-    set driver [get_full_name [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
-    set at_sram [arrival_ps $sram/clk $corner]
-    lappend delays [expr {$at_sram - [arrival_ps $driver $corner]}]
-    lappend offsets [expr {$at_sram - $mean}]
+  foreach iterm $sram_clock_pins {
+    lappend offsets [expr {[arrival_ps [[$iterm getInst] getName]/clk $corner] - $mean}]
   }
-  puts $handle [format "  SRAM clocks %.1f to %.1f ps after their leaf driver, %.1f to %.1f ps after the mean" \
-    [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] \
+  puts $handle [format "  SRAM clocks %+.1f to %+.1f ps from the mean" \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
+set slews [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
+  get_property $pin slew_max
+}]
+puts $handle [format "register clock pins over 60 ps of slew at SS: %d of %d" \
+  [llength [lmap slew $slews { expr {$slew > 60 ? 1 : [continue]} }]] [llength $slews]]
 close $handle
 report_clock_tree $path
 tee -file $path -append {report_worst_slack -max -digits 1}

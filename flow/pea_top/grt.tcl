@@ -5,7 +5,7 @@ set_dont_use $place_dont_use
 
 # M8 and M9 carry only the supply mesh.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # GLOBAL ROUTE
 # The router stops with an error where congestion is left, so no layout with overflow goes on.
@@ -13,25 +13,33 @@ set congestion $build/reports/8_congestion.rpt
 tee -file $build/reports/8_grt_overflow.txt [list global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose]
 estimate_parasitics -global_routing
 
+# The port budgets' reference register is chosen again from the routed clock wires.
+read_constraints flow/sdc/$level.func.sdc
+estimate_parasitics -global_routing
+
 # TIMING BEFORE REPAIR
 set path $build/reports/8_grt_before.txt
 tee -file $path {report_worst_slack -max -digits 1}
 tee -file $path -append {report_tns -digits 1}
+tee -file $path -append {report_worst_slack -min -digits 1}
 tee -file $path -append {report_checks -path_delay max -corner SS -group_path_count 40 -endpoint_path_count 1 -format end -digits 1}
 tee -file $path -append {report_checks -path_delay max -corner SS -group_path_count 3 -fields {slew cap fanout} -digits 1}
+source flow/scripts/clock_report.tcl
+report_clock_tree $path
 
 # REPAIR WITH ROUTED WIRES
-set setup_margin 10
-set hold_margin 5
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set cells_before [llength [get_cells *]]
 repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+
+set cells_before [llength [get_cells *]]
 repair_timing -setup -setup_margin $setup_margin -verbose
 set cells_setup [llength [get_cells *]]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use $hold_cells
+repair_hold
 set hold_buffers [expr {[llength [get_cells *]] - $cells_setup}]
+repair_timing -setup -setup_margin $setup_margin -verbose
 global_route -start_incremental
 detailed_placement
 tee -file $build/reports/8_grt_overflow.txt -append [list global_route -end_incremental -congestion_report_file $congestion -verbose]
@@ -40,7 +48,6 @@ check_placement -verbose
 estimate_parasitics -global_routing
 
 # REPORTS
-source flow/scripts/clock_report.tcl
 set path $build/reports/8_grt_clock.txt
 set handle [open $path w]
 puts $handle "cells before repair $cells_before, after setup repair $cells_setup, hold buffers $hold_buffers"

@@ -58,16 +58,17 @@ place_edge_pin clk west $layer $clock_track
 
 place_edge_pins [ports_matching {rst_n bc_valid bc_mask bc_op scan_en test_mode scan_in}] west $layer \
   [expr {$centre + $clock_gap}] [expr {$row_a_bottom - $margin}]
-place_edge_pins [ports_matching {scan_ring_out scan_ring_in scan_out flag_ready flag_valid flag_data}] west $layer \
+place_edge_pins [ports_matching {scan_out flag_ready flag_valid flag_data}] west $layer \
   [expr {$row_b_top + $margin}] [expr {$centre - $clock_gap}]
 
 # EAST EDGE
-# DMA channel 0 lies beside row A's strip and channel 1 beside row B's, and the ring with its clock in the
-# centre band, where the DMA and ring logic sit.
+# DMA channel 0 lies beside row A's strip and channel 1 beside row B's, and the ring with its clock and its scan
+# chain in the centre band, where the DMA and ring logic sit.
 set layer [dict get $pin_layers east]
 set band_top [expr {$centre + 4.0}]
 set band_bottom [expr {$centre - 4.0}]
-place_edge_pins [ports_matching {ring_rst_n ring_shift ring_capture ring_update ring_si ring_so clk_ring}] east $layer \
+place_edge_pins [ports_matching {scan_ring_in ring_rst_n ring_shift ring_capture ring_update ring_si ring_so clk_ring \
+  scan_ring_out}] east $layer \
   $band_bottom $band_top
 place_edge_pins [ports_matching {dma0_req_valid dma0_req_ready dma0_req_write dma0_req_addr dma0_req_wdata \
   dma0_rsp_valid dma0_rsp_ready dma0_rsp_rdata}] east $layer [expr {$band_top + $clock_gap}] [expr {$row_a_bottom - $margin}]

@@ -29,11 +29,11 @@ layout.read(def_path, options)
 top = layout.top_cell()
 
 # CELL VIEWS
-# Standard cells come from the kit's GDS. The kit has no layout of the SRAMs, which stay as their LEF
-# abstracts, as in the platform's own flow. The tile's GDS replaces its abstract once the tile flow has
-# written it.
+# Standard cells come from the kit's GDS. The kit has no layout of the SRAMs, so their cells stay empty, as the
+# platform's own flow leaves them. The tile's GDS replaces its abstract once the tile flow has written it.
 merge_tile = os.path.exists(tile_gds)
-keep = {"fakeram_256x64", "fakeram7_64x256"} | (set() if merge_tile else {"pea_tile"})
+srams = {"fakeram_256x64", "fakeram7_64x256"}
+keep = srams | (set() if merge_tile else {"pea_tile"})
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA") and cell.name not in keep:
         cell.clear()
@@ -48,7 +48,7 @@ stream.dbu = layout.dbu
 stream.create_cell(top.name).copy_tree(top)
 
 # CHECKS
-errors = [f"cell {cell.name} has no layout" for cell in stream.each_cell() if cell.is_empty()]
+errors = [f"cell {cell.name} has no layout" for cell in stream.each_cell() if cell.is_empty() and cell.name not in srams]
 for error in errors[:20]:
     print("ERROR", error)
 if errors:

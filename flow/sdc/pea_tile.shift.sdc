@@ -54,8 +54,9 @@ set_output_delay {*}$outside -max $output_delay $switch_outputs
 set_output_delay {*}$outside -min -25 $switch_outputs
 
 # SOUTH: line memory and data banks
-# Read data leaves the SRAM 218 ps after its clock, 240 ps with the 10% derate, and its clock runs 70 ps behind
-# the tile's. With about 140 ps of channel wire and repeaters it reaches the tile pins 450 ps after the edge.
+# Read data leaves the SRAM 218 ps after its clock, 240 ps with the 10% derate. With about 140 ps of channel wire
+# and repeaters it reaches the tile pins by 450 ps after the edge, which leaves 70 ps for an SRAM clock later than
+# the tile's (the top aims it 40 ps earlier).
 set memory_inputs [get_ports {line_rdata* bank0_rdata* bank1_rdata*}]
 set_input_delay {*}$outside -max 450 $memory_inputs
 set_input_delay {*}$outside -min 0 $memory_inputs

@@ -108,6 +108,10 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
+# scan enable of the ring's flops, with the budget that it has on clk
+set_input_delay {*}$ring -max 250 -add_delay $scan_enable
+set_input_delay {*}$ring -min 0 -add_delay $scan_enable
+
 # ring scan chain
 set_input_delay {*}$ring -max 4000 $ring_test_input
 set_input_delay {*}$ring -min 0 $ring_test_input
@@ -124,3 +128,10 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring] 1250
 # Core to ring: no hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+# Scan enable: the tester times scan_en to each domain's own clock, so it carries a budget on each clock and
+# each budget times only the flops of its own domain. Launched from clk into the clk_ring flops, the 1,250 ps
+# crossing bound counted the input delay from the mean clk arrival (about 600 ps) but no capture tree, and
+# missed by 9 ps.
+set_false_path -setup -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring]
+# Scan enable, launched from clk_ring into the clk flops: timed by its clk budget instead, as above.
+set_false_path -setup -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk]

@@ -1,0 +1,111 @@
+# BRANCH BALANCE
+# The tree builder balances the clock gates' branches against the ungated registers only coarsely, and a few
+# ungated leaves stand far from their registers. Every register counts for the port budgets, because scan_en
+# reaches them all in the functional mode, so the registers must lie within balance_bar ps of their mean at
+# every corner. The branch of a gate is its registers. At each corner the branches are aimed at the latest
+# register less balance_bar and balance_margin, and a branch whose mean lies more than balance_tolerance ps
+# before that at either corner gets one more delay buffer ahead of its gate in each pass.
+# LEAF SPLIT
+# The tree's leaf buffers stand on its own grid, and the top's registers stand thinly in long bands, so some
+# leaves ran 50 to 90 um of wire to their registers. A leaf whose register clock pins see more than
+# clock_slew_limit ps of slew at SS gets a buffer at the centre of those registers.
+proc split_leaves {} {
+  global clock_slew_limit clock_split_buffer
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[get_property $pin slew_max] > $clock_slew_limit} { dict set leaves [get_full_name [get_nets -of_objects $pin]] 1 }
+  }
+  set count 0
+  foreach name [dict keys $leaves] {
+    set sinks [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    set registers {}
+    set xs {}
+    set ys {}
+    foreach pin $sinks {
+      if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      lappend registers $pin
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]
+    insert_buffer -buffer_cell $clock_split_buffer -load_pins $registers -location [list $x $y] \
+      -buffer_name clkbuf_split_$count -net_name clknet_split_$count
+    incr count
+  }
+  detailed_placement
+  utl::info FLW 71 "$count clock leaves split"
+}
+
+proc branch_of {pin} {
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set source [get_pins -of_objects $net -filter "direction == output"]
+    if {$source eq ""} { return "" }
+    set inst [get_cells -of_objects $source]
+    if {[string match ICG* [get_property $inst ref_name]]} { return [get_full_name $inst] }
+    set net [get_nets -of_objects [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]]
+  }
+}
+
+proc tile_latency {corner} {
+  global tile_views
+  set handle [open $tile_views/pea_tile_$corner.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path on clk in the $corner view"
+  }
+  return $value
+}
+
+proc balance_branches {estimate} {
+  global balance_bar balance_margin balance_tolerance balance_buffer balance_passes sram_cells
+  set branches {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [concat $sram_cells pea_tile]} continue
+    dict set branches [get_full_name $pin] [branch_of $pin]
+  }
+  set tiles [get_pins -of_objects [get_cells -filter "ref_name == pea_tile" *] -filter "name == clk"]
+  set added 0
+  for {set pass 0} {$pass < $balance_passes} {incr pass} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set early {}
+    foreach corner [dict keys $means] {
+      set latest 0
+      set times {}
+      dict for {pin corners} $pins {
+        set time [dict get $corners $corner]
+        set latest [expr {max($latest, $time)}]
+        set gate [dict get $branches [sta::get_full_name $pin]]
+        if {$gate ne ""} { dict lappend times $gate $time }
+      }
+      set target [expr {1e12 * $latest - $balance_bar + $balance_margin}]
+      dict for {gate values} $times {
+        set offset [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values] - $target}]
+        if {$offset < -$balance_tolerance && "$gate/CLK" ni $early} { lappend early $gate/CLK }
+      }
+      # A tile's registers stand at its clock pin plus the latency of its view.
+      foreach pin $tiles {
+        set vertex [lindex [$pin vertices] 0]
+        set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
+        set offset [expr {1e12 * $arrival + [tile_latency $corner] - $target}]
+        if {$offset < -$balance_tolerance && [get_full_name $pin] ni $early} { lappend early [get_full_name $pin] }
+      }
+    }
+    if {![llength $early]} break
+    foreach pin $early {
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pin] -buffer_name clkbuf_balance_$added \
+        -net_name clknet_balance_$added
+      incr added
+    }
+    detailed_placement
+    eval $estimate
+  }
+  utl::info FLW 70 "$added delay buffers ahead of clock gates and tiles"
+  return $added
+}
