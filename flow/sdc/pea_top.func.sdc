@@ -13,6 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # the DMA arbitration. It is timed in no mode, as in the tile.
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is low in functional operation and switches only in shift mode, which times it at the shift clock.
+# The flow leaves it free (flow_scan_free), so that its repair also sees the hold of the shift paths.
+if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -93,8 +99,8 @@ set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 500 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
 
-# The scan enable stays free in this mode, so that the flow repairs the shift paths too. It reaches every flop
-# and all eight tiles within the cycle, so it gets 20% of the cycle from outside, not the broadcast's 44%.
+# Where the scan enable is free (in the flow), it reaches every flop and all eight tiles within the cycle, so it
+# gets 20% of the cycle from outside, not the broadcast's 44%.
 set_input_delay {*}$core -max 250 $scan_enable
 set_input_delay {*}$core -min 0 $scan_enable
 
@@ -128,10 +134,14 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring] 1250
 # Core to ring: no hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
-# Scan enable: the tester times scan_en to each domain's own clock, so it carries a budget on each clock and
-# each budget times only the flops of its own domain. Launched from clk into the clk_ring flops, the 1,250 ps
-# crossing bound counted the input delay from the mean clk arrival (about 600 ps) but no capture tree, and
-# missed by 9 ps.
-set_false_path -setup -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring]
-# Scan enable, launched from clk_ring into the clk flops: timed by its clk budget instead, as above.
-set_false_path -setup -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk]
+# Scan enable in the flow, where it is free: the tester times scan_en to each domain's own clock, so it carries
+# a budget on each clock and each budget times only the flops of its own domain. Launched from clk into the
+# clk_ring flops, the 1,250 ps crossing bound counted the input delay from the mean clk arrival (about 600 ps)
+# but no capture tree, and missed by 9 ps. Sign-off holds scan_en low in this mode, so these paths do not exist
+# there and the crossings keep their bounds.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+  # Launched from clk into the clk_ring flops: timed by its clk_ring budget instead.
+  set_false_path -setup -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring]
+  # Launched from clk_ring into the clk flops: timed by its clk budget instead.
+  set_false_path -setup -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk]
+}
