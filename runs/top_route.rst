@@ -62,7 +62,11 @@ arrival (about 600 ps) but leaves out the capture tree. The tester applies
 ``scan_en`` to each domain with that domain's own clock, so ``scan_en`` now
 has a 250 ps budget on each clock, and each budget times only its own
 domain's flops (two ``set_false_path -setup`` lines, with their reason, in
-the functional SDC).
+the functional SDC). Those lines apply only in the flow, where ``scan_en``
+is left free for hold repair. Sign-off holds ``scan_en`` low in functional
+mode, as it does for the tile, because the false paths took away the bound
+of the ``clk_ring`` to ``clk`` crossings into the broadcast clock gates' SE
+pins, which the early sign-off run in CI rejected.
 
 Clock tree
 ----------
