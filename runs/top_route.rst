@@ -298,3 +298,40 @@ Open
 * Port skew after routing and its balance were judged only on global-route
   wires.
 
+
+First sign-off run on a routed top
+----------------------------------
+
+To have a routed database to judge, detailed routing ran again from the
+global route with its repair passes capped (``ROUTE_END_ITER=3``, 8 threads,
+62 minutes), and left 1,381 violations. Fill, the netlist and the GDS (with
+the tile's GDS merged) followed without post-route repair, and then
+``signoff run signoff/pea_top.toml --out build/signoff/pea_top``. The run was
+still going when the records were written; these are the checks it had
+reported after 13 minutes:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, crossings, design, bench (16 of 16), coverage, placement,
+         gatesim, grid, power, parasitics, corners, macros, mutants, exceptions, constrained, sdc, ir
+   FAIL  electrical   slew/func/SS: 165 pins over; worst _13035_/C 5.873 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.029025 ns, rst_n to u_dma1.read_pick[8]/D; 28 of 10866 endpoints miss
+                      hold/func/FF: -0.008915 ns, dma1_req_wdata[9] to u_dma1.spare_wdata[9]/D; 18 endpoints miss
+                      hold/func/SS: -0.010502 ns, dma0_wdata[26]/QN to dma1_wdata[53]/SI
+   FAIL  clocks       port_skew/func/SS/clk: 0.072137 ns (at most 0.0625); 8 of 901 port registers over
+                      slew/func/TT: 66.092 ps (at most 60) at dma0_rsp_rdata[40]/CLK; 6 of 1233 pins over
+   FAIL  rtl          30 of 1229 registers and 8 tile inputs differ from the RTL (the netlist is older than the RTL)
+   ir    VDD 0.73%, VSS 0.87% at the bump sources (macros at their Liberty power only)
+
+Routing, DRC and LVS had not reported. The misses are those of an unrepaired
+layout with open routing violations: the slew misses and most setup misses
+lie on nets that the capped route left broken or detoured, the hold misses
+are the post-route repair's work, and the ``rtl`` check needs the top
+synthesized again. The IR figure counts the SRAMs only at their Liberty
+power, so the specification's macro figures must be given to sign-off
+(``power.macro_mw``) before it stands for the top.
+
+The routed top (``make pea_top-route-picture``, from ``final.def``):
+
+.. image:: ../doc/images/pea_top_routed.png
+   :width: 420
