@@ -242,6 +242,17 @@ ci-function-top:
 ci-function-tile:
 	$(SIGNOFF) run signoff/pea_tile.toml --only $(SIGNOFF_FUNCTION) --out build/ci/function-tile
 
+# GATED FLOPS
+# Flops clocked through a clock gate, in the tile's synthesized netlist and in the top's own logic.
+gated-flops: build/pea_tile/1_synth.v
+	python3 flow/scripts/gated_flops.py build/pea_tile/1_synth.v pea_tile
+	@mkdir -p build/gating
+	RTL_FILES="$(wildcard rtl/*.sv)" NETLIST=build/gating/pea_top_own.v $(YOSYS) -q -c flow/scripts/top_own_flops.tcl \
+	  > build/gating/pea_top_own.log 2>&1
+	python3 flow/scripts/gated_flops.py build/gating/pea_top_own.v pea_top
+
+.PHONY: gated-flops
+
 # FOUR-STATE RESET CHECK
 # No control output of the top may be unknown after reset, and the check must fail when reset is skipped.
 xcheck:

@@ -629,6 +629,122 @@ All resets are synchronous and active low.
 The outcome of each reset at the ports, cycle by cycle, is in the interface
 document.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every data register of the core is clocked through a clock gate. Its enable is
+the valid of the operation that loads it, so the register is clocked only in
+the cycles whose value some later stage reads, and holds its last value
+otherwise. A register whose value is read again without a new valid (the
+accumulators, the VLIW bases, the line write assembly, the bank row
+addresses, the DMA bank request, the BIST fail bits) is clocked exactly when
+the ungated register would change. Reset is part of the enable wherever a
+gated register is cleared by ``rst_n``.
+
+.. list-table:: Tile registers behind clock gates
+   :header-rows: 1
+
+   * - Registers
+     - Edge
+     - Enable
+   * - tile input word and PE mask
+     - E2
+     - ``bc_valid_in``
+   * - VLIW bases
+     - E3
+     - ``rst_n`` low or SETV
+   * - line write assembly, each slot
+     - E3
+     - LV start, or a slot word for that slot
+   * - line write enables and flag select
+     - E3
+     - LV start, or any slot word
+   * - line address
+     - E3
+     - XV or LV start
+   * - flag override
+     - E3, E4
+     - the XV valid of the stage before
+   * - VLIW line register, each slot
+     - E5
+     - the slot's issue from the line read
+   * - read selects of the ALU, MAU and DSU ports and the SU pair select
+     - E5
+     - the unit's issue from the line read
+   * - flag select
+     - E5, E6
+     - the XV valid of the stage before
+   * - slot registers and operand registers of each unit
+     - E6
+     - the unit's issue at VL
+   * - ALU result, ``rd`` and flags
+     - E7
+     - ALU issue
+   * - MAU first stage (sum and carry rows, sign, ``rd``, accumulate)
+     - E7
+     - MAU issue
+   * - DSU result and send register, ``rd``, operation kind, switch source
+     - E7
+     - DSU issue
+   * - flag unit select
+     - E7
+     - XV at OP
+   * - LU request address, half, pair and ``rd``; SU request address and data
+     - E7
+     - the unit's bank request
+   * - address registers, each
+     - E7
+     - a post-modify or SU address operation that names it
+   * - MAU accumulators
+     - E8
+     - a product or CLRA at E1 (exactly when they change)
+   * - MAU result and ``rd``
+     - E8
+     - a MAU result at E1
+   * - DSU receive register, result and ``rd``
+     - E8
+     - DSU issue at E1
+   * - bank row address, each bank
+     - E8
+     - a store or load to that bank
+   * - bank write data
+     - E8
+     - SU request
+   * - LU fields
+     - E8, E9
+     - LU request, bank read taken
+   * - LU data, pair and ``rd``
+     - E10
+     - the bank read at E9
+   * - register file entries, each
+     - E8 to E11
+     - any write port that names it
+   * - link data
+     - link stage
+     - ``link_in_valid``
+
+Only the tile's valid bits and a few control registers stay on the ungated
+tree: the pipeline valids and issue masks, the write enables, the load-VLIW
+count and PE mask, the chip and write enables of the memory ports, the
+conflict pulse, the four-bit flag register, the link valid and reset, and the
+core reset register. At
+the top the broadcast and reset pipelines' control registers, the DMA
+channels' counters and valids, the flag valid and conflict bits and the BIST
+state machine stay on the ungated tree. The top's gated registers are:
+
+* the BC0 and BC1 words, enabled by acceptance and the BC0 valid,
+* the top flag data, enabled by any tile's flag valid,
+* each DMA channel's head and spare requests and response entries, enabled by
+  the load of each,
+* each DMA channel's bank request, enabled by ``rst_n`` low, a new head
+  request or a grant, and its read select, enabled by ``rst_n`` low, a grant
+  or the cycle after one,
+* the BIST address and element counters, enabled by ``rst_n`` low or a run in
+  progress, the expected read value, enabled while BIST has the macros, and
+  the fail bits, enabled by ``rst_n`` low, a start or a compare.
+
+The register ring on ``clk_ring`` is not gated.
+
 Test
 ----
 

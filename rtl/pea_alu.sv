@@ -2,6 +2,7 @@
 module pea_alu (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // OPERATION, E6
   input  logic        issue,
@@ -179,13 +180,23 @@ module pea_alu (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Result and flags are read only after an issue, with wr_en or issued.
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     wr_addr  <= slot[24:20];
     wr_data  <= result;
-    flags[3] <= issue & defined & result[31];
-    flags[2] <= issue & defined & zero;
-    flags[1] <= issue & (op_add | op_sub) & carry_out;
-    flags[0] <= issue & (op_add | op_sub) & overflow;
+    flags[3] <= defined & result[31];
+    flags[2] <= defined & zero;
+    flags[1] <= (op_add | op_sub) & carry_out;
+    flags[0] <= (op_add | op_sub) & overflow;
   end
 
 endmodule

@@ -61,20 +61,23 @@ module pea_bankport (
   assign bank1_ce = bank_access[1] & ~test_mode;
 
   // ROW ADDRESSES
-  always_ff @(posedge clk) begin
-    if (store_on[0]) begin
-      bank0_addr <= store_addr[8:1];
-    end else if (load_on[0]) begin
-      bank0_addr <= load_addr[8:1];
-    end
+  logic [1:0] address_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_address_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (store_on[b] | load_on[b]),
+      .scan_en (scan_en),
+      .gclk    (address_clk[b])
+    );
   end
 
-  always_ff @(posedge clk) begin
-    if (store_on[1]) begin
-      bank1_addr <= store_addr[8:1];
-    end else if (load_on[1]) begin
-      bank1_addr <= load_addr[8:1];
-    end
+  always_ff @(posedge address_clk[0]) begin
+    bank0_addr <= store_on[0] ? store_addr[8:1] : load_addr[8:1];
+  end
+
+  always_ff @(posedge address_clk[1]) begin
+    bank1_addr <= store_on[1] ? store_addr[8:1] : load_addr[8:1];
   end
 
   // WRITE DATA

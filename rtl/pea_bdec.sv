@@ -46,10 +46,6 @@ module pea_bdec (
     end
   end
 
-  always_ff @(posedge clk) begin
-    ti_mask <= bc_mask_in;
-  end
-
   clock_gate u_ti_gate (
     .clk     (clk),
     .enable  (bc_valid_in),
@@ -57,8 +53,10 @@ module pea_bdec (
     .gclk    (ti_clk)
   );
 
+  // The mask is read only with a valid word.
   always_ff @(posedge ti_clk) begin
     ti_word <= bc_op_in;
+    ti_mask <= bc_mask_in;
   end
 
   // DECODE
@@ -91,16 +89,24 @@ module pea_bdec (
   end
 
   // VLIW BASES
-  always_ff @(posedge clk) begin
+  // The bases are clocked only by a reset or a SETV.
+  logic vbase_clk;
+
+  clock_gate u_vbase_gate (
+    .clk     (clk),
+    .enable  (~rst_n | setv),
+    .scan_en (scan_en),
+    .gclk    (vbase_clk)
+  );
+
+  always_ff @(posedge vbase_clk) begin
     if (!rst_n) begin
       vbase0 <= 6'd0;
       vbase1 <= 6'd0;
-    end else if (setv) begin
-      if (ti_word[27]) begin
-        vbase1 <= ti_word[5:0];
-      end else begin
-        vbase0 <= ti_word[5:0];
-      end
+    end else if (ti_word[27]) begin
+      vbase1 <= ti_word[5:0];
+    end else begin
+      vbase0 <= ti_word[5:0];
     end
   end
 

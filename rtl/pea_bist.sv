@@ -2,6 +2,7 @@
 module pea_bist (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              ring_request,      // clk_ring level
 
   // DRAIN
@@ -118,7 +119,18 @@ module pea_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sequence is read only in MARCH and is cleared on the way in, so it is
+  // clocked from the start to the end of a run and during rst_n.
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk     (clk),
+    .enable  (~rst_n | busy),
+    .scan_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (state != MARCH) begin
       element <= 3'd0;
       second  <= 1'b0;
@@ -154,7 +166,17 @@ module pea_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic expect_clk;
+  logic fail_clk;
+
+  clock_gate u_expect_gate (
+    .clk     (clk),
+    .enable  (run),
+    .scan_en (scan_en),
+    .gclk    (expect_clk)
+  );
+
+  always_ff @(posedge expect_clk) begin
     expect_one <= (element == 3'd2) | (element == 3'd4);
   end
 
@@ -164,7 +186,15 @@ module pea_bist (
     assign mismatch[3*p + 2] = line_check & (line_rdata[p] != {256{expect_one}});
   end
 
-  always_ff @(posedge clk) begin
+  // The fail bits change only on a reset, a start or a compare.
+  clock_gate u_fail_gate (
+    .clk     (clk),
+    .enable  (~rst_n | start | bank_check | line_check),
+    .scan_en (scan_en),
+    .gclk    (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
     if (!rst_n | start) begin
       fail <= 24'd0;
     end else begin

@@ -90,13 +90,28 @@ module pea_dma (
     if (!rst_n) begin
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
-      bank_try    <= 16'd0;
     end else begin
       head_valid  <= head_valid_next;
       spare_valid <= spare_valid_next;
-      if (head_load) begin
-        bank_try <= head_from_spare ? (16'd1 << spare_addr[11:8]) : ({15'd0, accept} << req_addr[11:8]);
-      end
+    end
+  end
+
+  // bank_try is nonzero only while the head is valid, so it changes only on a
+  // new head or a grant. Both load the head, so the gated register always does.
+  logic try_clk;
+
+  clock_gate u_try_gate (
+    .clk     (clk),
+    .enable  (~rst_n | head_take | granted),
+    .scan_en (scan_en),
+    .gclk    (try_clk)
+  );
+
+  always_ff @(posedge try_clk) begin
+    if (!rst_n) begin
+      bank_try <= 16'd0;
+    end else begin
+      bank_try <= head_from_spare ? (16'd1 << spare_addr[11:8]) : ({15'd0, accept} << req_addr[11:8]);
     end
   end
 
@@ -137,10 +152,26 @@ module pea_dma (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_pick  <= 16'd0;
     end else begin
       read_valid <= granted;
-      read_pick  <= bank_try & {16{granted & ~bank_write}};
+    end
+  end
+
+  // read_pick is nonzero only in the cycle after a grant.
+  logic pick_clk;
+
+  clock_gate u_pick_gate (
+    .clk     (clk),
+    .enable  (~rst_n | granted | read_valid),
+    .scan_en (scan_en),
+    .gclk    (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    if (!rst_n) begin
+      read_pick <= 16'd0;
+    end else begin
+      read_pick <= bank_try & {16{granted & ~bank_write}};
     end
   end
 

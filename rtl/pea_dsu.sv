@@ -2,6 +2,7 @@
 module pea_dsu (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  pe_index,
 
   // OPERATION, E6
@@ -117,7 +118,17 @@ module pea_dsu (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The send data and the receive select are read only when this tile or its sender issued a SEND or XCHG.
+  logic stage_e7_clk;
+
+  clock_gate u_stage_e7_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (stage_e7_clk)
+  );
+
+  always_ff @(posedge stage_e7_clk) begin
     result_e7   <= result;
     rd_e7       <= slot[24:20];
     writes_e7   <= (opcode <= 4'd7);
@@ -155,7 +166,17 @@ module pea_dsu (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The receive register is gated by this tile's own issue, to keep the late switch valid off the clock gate.
+  logic stage_e8_clk;
+
+  clock_gate u_stage_e8_gate (
+    .clk     (clk),
+    .enable  (issued_e7),
+    .scan_en (scan_en),
+    .gclk    (stage_e8_clk)
+  );
+
+  always_ff @(posedge stage_e8_clk) begin
     wr_addr      <= rd_e7;
     recv_data_e8 <= sw_recv_data;
     result_e8    <= result_e7;

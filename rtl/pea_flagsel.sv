@@ -2,6 +2,7 @@
 module pea_flagsel (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        xv_valid,         // E6
   input  logic [2:0]  flag_select,      // E6, one-hot DSU, MAU, ALU
@@ -29,7 +30,16 @@ module pea_flagsel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (xv_valid),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     select_e7 <= flag_select;
   end
 

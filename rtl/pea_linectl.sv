@@ -28,10 +28,12 @@ module pea_linectl (
   output logic [4:0]        dsu_rb,
   output logic [4:0]        st_rs,
 
-  output logic [4:0]        issue,        // E6, one bit a slot
-  output logic [4:0][31:0]  slot,         // E6 slot words
-  output logic              xv_valid,     // E6, every accepted XV
-  output logic [2:0]        flag_select   // E6, one-hot DSU, MAU, ALU
+  output logic [4:0]        read_issue,     // E4 to E5, issue mask from the line read
+  output logic [4:0]        operand_issue,  // E5 to E6, issue mask of the line register
+  output logic [4:0]        issue,          // E6, one bit a slot
+  output logic [4:0][31:0]  slot,           // E6 slot words
+  output logic              xv_valid,       // E6, every accepted XV
+  output logic [2:0]        flag_select     // E6, one-hot DSU, MAU, ALU
 );
 
   localparam int SLOTS = 5;
@@ -85,7 +87,16 @@ module pea_linectl (
     assign assemble_slot[u] = q;
   end
 
-  always_ff @(posedge clk) begin
+  logic assemble_clk;
+
+  clock_gate u_assemble_gate (
+    .clk     (clk),
+    .enable  (assemble_clear | (|slot_hit)),
+    .scan_en (scan_en),
+    .gclk    (assemble_clk)
+  );
+
+  always_ff @(posedge assemble_clk) begin
     if (assemble_clear) begin
       assemble_enable      <= '0;
       assemble_flag_select <= word[17:15];
@@ -97,10 +108,17 @@ module pea_linectl (
   assign line_wdata = {assemble_flag_select, assemble_enable, assemble_slot};
 
   // LINE ADDRESS AND ENABLES
-  always_ff @(posedge clk) begin
-    if (xv | lv_start) begin
-      line_addr <= next_line_addr;
-    end
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (xv | lv_start),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    line_addr <= next_line_addr;
   end
 
   always_ff @(posedge clk) begin
@@ -131,8 +149,29 @@ module pea_linectl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The flag override is clocked with its XV, and only an issued unit's flags are taken.
+  logic override_e3_clk;
+  logic override_e4_clk;
+
+  clock_gate u_override_e3_gate (
+    .clk     (clk),
+    .enable  (xv),
+    .scan_en (scan_en),
+    .gclk    (override_e3_clk)
+  );
+
+  always_ff @(posedge override_e3_clk) begin
     override_e3 <= word[15:13];
+  end
+
+  clock_gate u_override_e4_gate (
+    .clk     (clk),
+    .enable  (xv_e3),
+    .scan_en (scan_en),
+    .gclk    (override_e4_clk)
+  );
+
+  always_ff @(posedge override_e4_clk) begin
     override_e4 <= override_e3;
   end
 
@@ -166,7 +205,16 @@ module pea_linectl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic select_e5_clk;
+
+  clock_gate u_select_e5_gate (
+    .clk     (clk),
+    .enable  (xv_e4),
+    .scan_en (scan_en),
+    .gclk    (select_e5_clk)
+  );
+
+  always_ff @(posedge select_e5_clk) begin
     flag_select_e5[0] <= (flag_code == 3'd3);
     flag_select_e5[1] <= (flag_code == 3'd4);
     flag_select_e5[2] <= (flag_code == 3'd5);
@@ -201,9 +249,21 @@ module pea_linectl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (xv_e5),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     flag_select <= flag_select_e5;
   end
+
+  assign read_issue    = issue_next;
+  assign operand_issue = issue_e5;
 
   for (genvar u = 0; u < SLOTS; u++) begin : g_slot
     logic        gclk;

@@ -71,7 +71,19 @@ module pea_load (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage's fields are clocked with its own valid.
+  logic stage_e7_clk;
+  logic stage_e8_clk;
+  logic stage_e9_clk;
+
+  clock_gate u_stage_e7_gate (
+    .clk     (clk),
+    .enable  (defined),
+    .scan_en (scan_en),
+    .gclk    (stage_e7_clk)
+  );
+
+  always_ff @(posedge stage_e7_clk) begin
     request_addr <= address[9:1];
     half_e7      <= address[0];
     pair_e7      <= slot[25];
@@ -89,11 +101,28 @@ module pea_load (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_e8_gate (
+    .clk     (clk),
+    .enable  (request),
+    .scan_en (scan_en),
+    .gclk    (stage_e8_clk)
+  );
+
+  always_ff @(posedge stage_e8_clk) begin
     bank_e8 <= request_addr[9];
     half_e8 <= half_e7;
     pair_e8 <= pair_e7;
     rd_e8   <= rd_e7;
+  end
+
+  clock_gate u_stage_e9_gate (
+    .clk     (clk),
+    .enable  (valid_e8),
+    .scan_en (scan_en),
+    .gclk    (stage_e9_clk)
+  );
+
+  always_ff @(posedge stage_e9_clk) begin
     bank_e9 <= bank_e8;
     half_e9 <= half_e8;
     pair_e9 <= pair_e8;
@@ -111,11 +140,6 @@ module pea_load (
     end
   end
 
-  always_ff @(posedge clk) begin
-    ld_pair <= pair_e9;
-    ld_addr <= rd_e9;
-  end
-
   clock_gate u_data_gate (
     .clk     (clk),
     .enable  (valid_e9),
@@ -125,6 +149,8 @@ module pea_load (
 
   // A single load moves its half to the low word, the only one the register file takes.
   always_ff @(posedge data_clk) begin
+    ld_pair        <= pair_e9;
+    ld_addr        <= rd_e9;
     ld_data[63:32] <= bank_word[63:32];
     ld_data[31:0]  <= (half_e9 & ~pair_e9) ? bank_word[63:32] : bank_word[31:0];
   end

@@ -2,6 +2,7 @@
 module pea_mau (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // OPERATION, E6
   input  logic        issue,
@@ -134,7 +135,16 @@ module pea_mau (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_e7_clk;
+
+  clock_gate u_stage_e7_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (stage_e7_clk)
+  );
+
+  always_ff @(posedge stage_e7_clk) begin
     sum_e7[0]     <= product_sum[0];
     sum_e7[1]     <= product_sum[1];
     carry_e7[0]   <= product_carry[0];
@@ -150,10 +160,19 @@ module pea_mau (
   logic [1:0]  window_zero;              // acc_sum[30:15] is zero
   logic [1:0]  word_zero;                // acc_sum[31:0] is zero
   logic        acc_update;
-  logic        acc_keep;
+  logic        acc_change;
+  logic        acc_clk;
 
   assign acc_update = product_valid_e7;
-  assign acc_keep   = ~product_valid_e7 & ~clear_valid_e7;
+  assign acc_change = product_valid_e7 | clear_valid_e7;
+
+  // The accumulators are clocked exactly when they change, by a product or a clear.
+  clock_gate u_acc_gate (
+    .clk     (clk),
+    .enable  (acc_change),
+    .scan_en (scan_en),
+    .gclk    (acc_clk)
+  );
 
   for (genvar h = 0; h < 2; h++) begin : g_acc
     logic [39:0] base;
@@ -176,8 +195,8 @@ module pea_mau (
     assign window_zero[h] = (&bit_zero[30:16]) & (propagate[15] == carry_15);
     assign word_zero[h]   = &bit_zero;
 
-    always_ff @(posedge clk) begin
-      acc[h] <= ({40{acc_update}} & acc_sum[h]) | ({40{acc_keep}} & acc[h]);
+    always_ff @(posedge acc_clk) begin
+      acc[h] <= {40{acc_update}} & acc_sum[h];
     end
   end
 
@@ -207,15 +226,27 @@ module pea_mau (
   assign flags_next = {result[31], zero, 1'b0, overflow};
 
   // E8 REGISTERS
+  logic result_valid_e7;
+  logic stage_e8_clk;
+
+  assign result_valid_e7 = product_valid_e7 | low_valid_e7 | high_valid_e7 | read0_valid_e7 | read1_valid_e7 | read_high_valid_e7;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_en <= 1'b0;
     end else begin
-      wr_en <= product_valid_e7 | low_valid_e7 | high_valid_e7 | read0_valid_e7 | read1_valid_e7 | read_high_valid_e7;
+      wr_en <= result_valid_e7;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_e8_gate (
+    .clk     (clk),
+    .enable  (result_valid_e7),
+    .scan_en (scan_en),
+    .gclk    (stage_e8_clk)
+  );
+
+  always_ff @(posedge stage_e8_clk) begin
     wr_addr <= rd_e7;
     wr_data <= result;
   end

@@ -13,6 +13,8 @@ module pea_regfile #(
   input  logic [4:0]  dsu_ra,
   input  logic [4:0]  dsu_rb,
   input  logic [4:0]  st_rs,
+  input  logic [4:1]  read_issue,       // SU, ALU, MAU, DSU issue from the line read, E4 to E5
+  input  logic [4:1]  operand_issue,    // the same from the VLIW line register, E5 to E6
 
   // READ DATA, E6
   output logic [31:0] alu_a,
@@ -56,13 +58,41 @@ module pea_regfile #(
   assign read_addr[4] = dsu_ra;
   assign read_addr[5] = dsu_rb;
 
+  // PORT CLOCK GATES
+  // A unit's selects and operands are clocked only for an XV that issues its slot, the only one that reads them.
+  logic [4:1] select_clk;
+  logic [4:1] operand_clk;
+
+  for (genvar u = 1; u < 5; u++) begin : g_port_gate
+    clock_gate u_select_gate (
+      .clk     (clk),
+      .enable  (read_issue[u]),
+      .scan_en (scan_en),
+      .gclk    (select_clk[u])
+    );
+
+    clock_gate u_operand_gate (
+      .clk     (clk),
+      .enable  (operand_issue[u]),
+      .scan_en (scan_en),
+      .gclk    (operand_clk[u])
+    );
+  end
+
   // Numbers at or above RF_ENTRIES match no entry and read as zero.
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
+  for (genvar port = 0; port < PORTS; port++) begin : g_read_sel
+    logic [RF_ENTRIES-1:0] sel;
+
+    always_ff @(posedge select_clk[2 + port / 2]) begin
       for (int i = 0; i < RF_ENTRIES; i++) begin
-        read_sel[port][i] <= (read_addr[port] == 5'(i));
+        sel[i] <= (read_addr[port] == 5'(i));
       end
     end
+
+    assign read_sel[port] = sel;
+  end
+
+  always_ff @(posedge select_clk[1]) begin
     for (int j = 0; j < PAIRS; j++) begin
       store_sel[j] <= (st_rs[4:1] == 4'(j));
     end
@@ -94,13 +124,22 @@ module pea_regfile #(
   end
 
   // READ DATA, E6
-  always_ff @(posedge clk) begin
-    alu_a   <= read_word[0];
-    alu_b   <= read_word[1];
-    mau_a   <= read_word[2];
-    mau_b   <= read_word[3];
-    dsu_a   <= read_word[4];
-    dsu_b   <= read_word[5];
+  always_ff @(posedge operand_clk[2]) begin
+    alu_a <= read_word[0];
+    alu_b <= read_word[1];
+  end
+
+  always_ff @(posedge operand_clk[3]) begin
+    mau_a <= read_word[2];
+    mau_b <= read_word[3];
+  end
+
+  always_ff @(posedge operand_clk[4]) begin
+    dsu_a <= read_word[4];
+    dsu_b <= read_word[5];
+  end
+
+  always_ff @(posedge operand_clk[1]) begin
     st_pair <= {store_odd, store_even};
   end
 

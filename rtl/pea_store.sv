@@ -67,10 +67,6 @@ module pea_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    request_addr <= address;
-  end
-
   clock_gate u_data_gate (
     .clk     (clk),
     .enable  (memory),
@@ -79,6 +75,7 @@ module pea_store (
   );
 
   always_ff @(posedge data_clk) begin
+    request_addr <= address;
     request_data <= st_pair;
   end
 

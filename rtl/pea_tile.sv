@@ -102,6 +102,8 @@ module pea_tile #(
   logic [4:0]       dsu_ra;
   logic [4:0]       dsu_rb;
   logic [4:0]       st_rs;
+  logic [4:0]       read_issue;
+  logic [4:0]       operand_issue;
   logic [4:0]       issue;
   logic [4:0][31:0] slot;
   logic             xv_valid;
@@ -132,6 +134,8 @@ module pea_tile #(
     .dsu_ra         (dsu_ra),
     .dsu_rb         (dsu_rb),
     .st_rs          (st_rs),
+    .read_issue     (read_issue),
+    .operand_issue  (operand_issue),
     .issue          (issue),
     .slot           (slot),
     .xv_valid       (xv_valid),
@@ -163,35 +167,37 @@ module pea_tile #(
   pea_regfile #(
     .RF_ENTRIES (RF_ENTRIES)
   ) u_regfile (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .alu_ra    (alu_ra),
-    .alu_rb    (alu_rb),
-    .mau_ra    (mau_ra),
-    .mau_rb    (mau_rb),
-    .dsu_ra    (dsu_ra),
-    .dsu_rb    (dsu_rb),
-    .st_rs     (st_rs),
-    .alu_a     (alu_a),
-    .alu_b     (alu_b),
-    .mau_a     (mau_a),
-    .mau_b     (mau_b),
-    .dsu_a     (dsu_a),
-    .dsu_b     (dsu_b),
-    .st_pair   (st_pair),
-    .ld_we     (ld_we),
-    .ld_pair   (ld_pair),
-    .ld_addr   (ld_addr),
-    .ld_data   (ld_data),
-    .alu_we    (alu_we),
-    .alu_waddr (alu_waddr),
-    .alu_wdata (alu_wdata),
-    .mau_we    (mau_we),
-    .mau_waddr (mau_waddr),
-    .mau_wdata (mau_wdata),
-    .dsu_we    (dsu_we),
-    .dsu_waddr (dsu_waddr),
-    .dsu_wdata (dsu_wdata)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .alu_ra        (alu_ra),
+    .alu_rb        (alu_rb),
+    .mau_ra        (mau_ra),
+    .mau_rb        (mau_rb),
+    .dsu_ra        (dsu_ra),
+    .dsu_rb        (dsu_rb),
+    .st_rs         (st_rs),
+    .read_issue    (read_issue[4:1]),
+    .operand_issue (operand_issue[4:1]),
+    .alu_a         (alu_a),
+    .alu_b         (alu_b),
+    .mau_a         (mau_a),
+    .mau_b         (mau_b),
+    .dsu_a         (dsu_a),
+    .dsu_b         (dsu_b),
+    .st_pair       (st_pair),
+    .ld_we         (ld_we),
+    .ld_pair       (ld_pair),
+    .ld_addr       (ld_addr),
+    .ld_data       (ld_data),
+    .alu_we        (alu_we),
+    .alu_waddr     (alu_waddr),
+    .alu_wdata     (alu_wdata),
+    .mau_we        (mau_we),
+    .mau_waddr     (mau_waddr),
+    .mau_wdata     (mau_wdata),
+    .dsu_we        (dsu_we),
+    .dsu_waddr     (dsu_waddr),
+    .dsu_wdata     (dsu_wdata)
   );
 
   // ADDRESS REGISTERS
@@ -294,6 +300,7 @@ module pea_tile #(
   pea_alu u_alu (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .issue   (issue[2]),
     .slot    (slot[2]),
     .a       (alu_a),
@@ -312,6 +319,7 @@ module pea_tile #(
   pea_mau u_mau (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .issue      (issue[3]),
     .slot       (slot[3]),
     .a          (mau_a),
@@ -330,6 +338,7 @@ module pea_tile #(
   pea_dsu u_dsu (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .issue         (issue[4]),
     .slot          (slot[4]),
     .a             (dsu_a),
@@ -351,6 +360,7 @@ module pea_tile #(
   pea_flagsel u_flagsel (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .xv_valid       (xv_valid),
     .flag_select    (flag_select),
     .alu_flags      (alu_flags),

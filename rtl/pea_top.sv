@@ -588,6 +588,7 @@ module pea_top (
   pea_bist u_bist (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .ring_request (bist_request),
     .quiet        (quiet),
     .dma_idle     (dma0_idle & dma1_idle),

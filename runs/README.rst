@@ -99,3 +99,13 @@ this table.
      - not run
      - 71,410 with macros
      - 33,512
+   * - idle_gating
+     - tile
+     - detailed placement
+     - 0 (ideal)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,045 (52%)
+     - 20,103

@@ -1,0 +1,210 @@
+Idle clock gating
+=================
+
+The power ratio run on the routed tile (*Power ratios, SLVT share and IR
+drop*) failed the idle target:
+
+.. code-block:: text
+
+   pea_tile idle_cells_pct 22.7 (bar 15.0)
+   FAIL pea_tile idle standard-cell power 22.7% of full load is over 15.0%
+
+In the idle run each tile drew 2.38 mW, of which 1.04 mW in its flops and
+1.30 mW in its clock tree, against 10.52 mW at full load. The synthesized tile
+had 1,032 flops on the ungated tree: the operand registers of the OP stage,
+the one-hot read and store selects of the register file, the MAU's first
+stage, accumulators and result registers, the E7 and E8 registers of the ALU
+and DSU, and smaller groups of the load and store units, the bank ports, the
+line control and the decode. They were clocked in every idle cycle, and only
+the register file entries, the address registers, the line and slot
+registers and the link data had gates.
+
+Fix
+---
+
+Each of those registers now has a ``clock_gate`` whose enable is the valid
+that governs it, with ``scan_en`` on SE like the existing gates. The table in
+the specification (*Clocks and resets*, *Clock gating*) lists every gated
+group with its edge and enable. The rules we kept:
+
+* A register that is read only with a valid of its own operation (operands,
+  read selects, result and address registers, the switch send register and
+  receive select, flag selects) is clocked by that valid and holds its last
+  value otherwise. Each read of such a register was traced to a valid that
+  was loaded in the same cycle as the register.
+* A register read again without a new valid (MAU accumulators, VLIW bases,
+  line write assembly, line address, bank row addresses, DMA bank request
+  and read select, BIST fail bits) is clocked exactly in the cycles in which
+  the old register could change, so its value is the old one in every cycle.
+  ``rst_n`` low is part of those enables where the register is reset.
+* The DSU receive register is enabled by the tile's own DSU issue at E1
+  rather than by ``sw_recv_valid``, to keep the cross-array switch input off
+  a clock gate enable.
+* Valid bits, issue masks, write and chip enables, the load-VLIW count, the
+  flag register and the reset registers stay on the ungated tree. Each of
+  them is a single bit or a few bits that change in the cycle after every
+  valid, so a gate would cost about what it saves.
+
+The line control now passes its two issue masks (from the line read and from
+the line register) to the register file, and the ALU, MAU, DSU, flag select
+and BIST take ``scan_en``. The ports of ``pea_tile`` and ``pea_top`` are
+unchanged.
+
+Flops behind gates
+------------------
+
+Run: ``make gated-flops`` (``flow/scripts/gated_flops.py``). A flop is behind
+a gate when its clock pin is on a net that an ICG's GCLK drives. The tile is
+counted in ``build/pea_tile/1_synth.v``. The top's own logic is counted in a
+generic netlist of ``pea_top`` with the tile as a black box
+(``flow/scripts/top_own_flops.tcl``), because the top's synthesis needs the
+tile's timing views. The figures before come from the same scripts on the RTL
+of the previous commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - tile cells
+     - 20,600
+     - 20,558
+   * - tile area (um2, synthesis)
+     - 2,810.9
+     - 2,804.8
+   * - tile flops
+     - 2,998
+     - 2,998
+   * - tile clock gates
+     - 60
+     - 87
+   * - tile flops behind gates
+     - 1,966
+     - 2,932
+   * - tile flops on the ungated tree
+     - 1,032
+     - 66
+   * - top flops on ``clk`` (tile excluded)
+     - 1,120
+     - 1,120
+   * - top clock gates
+     - 16
+     - 23
+   * - top flops behind gates
+     - 956
+     - 1,057
+   * - top flops on the ungated ``clk`` tree
+     - 164
+     - 63
+
+The top also has 114 flops on ``clk_ring`` (the ring and its
+synchronizers), which are not gated. By unit, the tile's ungated flops went
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Before
+     - After
+   * - OP operands (``alu_a`` to ``dsu_b``, ``st_pair``)
+     - 254
+     - 0
+   * - register file read and store selects
+     - 208
+     - 0
+   * - MAU
+     - 256
+     - 10
+   * - DSU and switch registers
+     - 118
+     - 6
+   * - ALU
+     - 44
+     - 3
+   * - line control
+     - 46
+     - 20
+   * - load unit
+     - 43
+     - 5
+   * - bank ports
+     - 21
+     - 5
+   * - decode
+     - 18
+     - 5
+   * - store unit
+     - 11
+     - 2
+   * - flags
+     - 10
+     - 7
+   * - link valid and reset, core reset
+     - 3
+     - 3
+
+At the top the DMA channels' bank requests and read selects (64 flops) and
+the BIST counters, expected value and fail bits (37) moved behind gates. What
+is left on ``clk`` is the broadcast and reset pipelines' control, the DMA
+counters and valids, the flag valid and conflict bits, the BIST state machine
+and the synchronizers' first stages.
+
+Function
+--------
+
+.. code-block:: text
+
+   signoff run signoff/pea_top.toml --only lock,design,bench,mutants,coverage --out build/so-top-func
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     lines 100 % (545 of 545), branches 100 % (189 of 189)
+   PASS  mutants      all 30 of 30 caught, control 20 of 20 caught
+
+   signoff run signoff/pea_tile.toml --only lock,design,bench,mutants,coverage --out build/so-tile-func
+   PASS  bench        15 of 15 items passed (12 runs, tested as pea_tb.dut.u_tile_0 to 7)
+   PASS  coverage     lines 100 % (339 of 339), branches 100 % (115 of 115)
+   PASS  mutants      all 30 of 30 caught, control 20 of 20 caught
+
+   make xcheck xcheck-bad
+   XCHECK PASS, and XCHECK FAIL without a reset
+
+The first coverage run left two branches unreached, the ``else`` of the VLIW
+base write and of the DMA bank request load. Under their new gates neither
+register is clocked in the cycles that took those branches, so the branches
+were removed.
+
+Placement
+---------
+
+Run: ``make pea_tile-place THREADS=4`` on the gated RTL (outline
+67.0 x 89.91 um). Report: ``build/pea_tile/reports/5_place.txt``.
+
+.. code-block:: text
+
+   Design area 3045 um^2 52% utilization.
+   wns max 0.0
+   tns max 0.0
+   worst slack min 8.9
+   sw_send_data[10] (output)             152.0  142.3    9.7 (MET)
+   flag_out[0]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1181.6 1130.2   51.4 (MET)
+
+The tile meets its budgets with an ideal clock, at 20,103 placed cells. The
+tightest register path is still the MAU's accumulate into the flag register
+(+51.4 ps). The clock gate enables were checked in the same database
+(``report_checks -to`` the ICG ``ENA`` pins): the worst is the tile input
+gate, which was there before, at +352.9 ps, and every new enable has more.
+The tile was not placed before the change on this outline, so there is no
+placed figure to compare with. Clock tree, routing and hold repair were not
+run, so the enables have not yet been timed against the earlier clock at the
+gates.
+
+Not checked
+-----------
+
+* The power ratios were not measured again. That needs the tile routed and
+  its netlist simulated (``make power-ratios``), which this change did not
+  run.
+* Equivalence, gate-level simulation, scan shift and the top's synthesis and
+  timing were not run. The new enables at the top (DMA grant, BIST) have not
+  been timed.
