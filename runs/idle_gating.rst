@@ -208,3 +208,25 @@ Not checked
 * Equivalence, gate-level simulation, scan shift and the top's synthesis and
   timing were not run. The new enables at the top (DMA grant, BIST) have not
   been timed.
+
+Routed and signed off
+---------------------
+
+The tile was then taken through ``make pea_tile-finish`` (4 threads) and
+``signoff run signoff/pea_tile.toml``. Routing ended with 0 violations and
+the post-route repair added 5 cells. The sign-off run failed three checks:
+
+.. code-block:: text
+
+   FAIL  slack   output_setup/func/SS: -0.019368 ns, line_wdata[71]$_DFF_P_/QN to line_wdata[71]; 3 of 664 endpoints miss
+   FAIL  rtl     2 of 656 outputs differ from the RTL: flag_out[0], flag_out[3]
+                 98 of 3024 registers' next states differ from the RTL: mau_wdata[0], mau_wdata[10], ...
+   FAIL  record  power_mw: 4.4064, recorded as 5.6645
+
+``equiv``, ``bench`` and ``gatesim`` passed, so the netlist matches its
+synthesis and runs the bench, and the difference lies between the RTL as
+the ``rtl`` check reads it and the synthesized logic of the new gates. That
+is the first thing to find. The record figure moved because power fell.
+
+The power scripts gave, on this routed tile, idle 5.4% and partial load
+29.5% of full load (22.7% and 37.9% before the change).
