@@ -230,3 +230,13 @@ is the first thing to find. The record figure moved because power fell.
 
 The power scripts gave, on this routed tile, idle 5.4% and partial load
 29.5% of full load (22.7% and 37.9% before the change).
+
+The ``rtl`` check's list (``signoff/pea_tile/rtl/points.txt``) starts at
+the MAU: the accumulators, which synthesis names ``u_mau.acc[0][0]`` to
+``u_mau.acc[0][79]`` against ``acc[0]`` and ``acc[1]`` in the RTL, are
+partly unmatched and partly differ, and every register fed from them
+(``mau_wdata``, ``carry_e7``, the flags) then differs. The netlist before
+the change had the same names and passed, so the names alone do not
+explain it. The accumulators are now clocked by ``acc_change`` and loaded
+with ``acc_update & acc_sum``; that the check reads this gate and its
+enable as the RTL means is the first thing to find out.
