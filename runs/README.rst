@@ -149,3 +149,13 @@ this table.
      - --
      - idle 22.7% / 23.3%, partial 37.9% / 39.0%
      - --
+   * - idle_gating
+     - tile
+     - detailed placement
+     - 0 (ideal)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,045 (52%)
+     - 20,103
