@@ -62,7 +62,8 @@ build/$(1)/5_place.odb: build/$(1)/4_gpl.odb flow/scripts/detail_place.tcl $$(ST
 	$$(call run_stage,$(1),5_place,$$(OPENROAD) flow/scripts/detail_place.tcl)
 endef
 
-# level_back_end LEVEL: scan stitch, clock tree, global and detailed routing, and the finished layout
+# level_back_end LEVEL: scan stitch, clock tree, global and detailed routing, post-route repair, the timing ECO
+# and the finished layout
 define level_back_end
 $(1)-scan: build/$(1)/6_scan.odb
 $(1)-cts: build/$(1)/7_cts.odb
@@ -89,8 +90,15 @@ build/$(1)/9_route.odb: build/$(1)/8_grt.odb flow/scripts/detail_route.tcl $$(ST
 build/$(1)/9_route_SS.spef: build/$(1)/9_route.odb flow/scripts/extract.tcl flow/scripts/clock_report.tcl $$(STAGE_INPUTS.$(1))
 	$$(call run_stage,$(1),9_route_extract,STAGE=9_route $$(OPENROAD) flow/scripts/extract.tcl)
 
-build/$(1)/final.odb: build/$(1)/9_route.odb build/$(1)/9_route_SS.spef flow/scripts/finish.tcl $$(STAGE_INPUTS.$(1))
-	$$(call run_stage,$(1),final,$$(OPENROAD) flow/scripts/finish.tcl)
+build/$(1)/10_repair.odb: build/$(1)/9_route.odb build/$(1)/9_route_SS.spef flow/scripts/finish.tcl $$(STAGE_INPUTS.$(1))
+	$$(call run_stage,$(1),10_repair,$$(OPENROAD) flow/scripts/finish.tcl)
+
+build/$(1)/10_repair_SS.spef: build/$(1)/10_repair.odb flow/scripts/extract.tcl flow/scripts/clock_report.tcl $$(STAGE_INPUTS.$(1))
+	$$(call run_stage,$(1),10_repair_extract,STAGE=10_repair $$(OPENROAD) flow/scripts/extract.tcl)
+
+# The timing ECO swaps hold buffers that cost setup on the extracted wires, and routes what it changed again.
+build/$(1)/final.odb: build/$(1)/10_repair.odb build/$(1)/10_repair_SS.spef flow/scripts/eco.tcl $$(STAGE_INPUTS.$(1))
+	$$(call run_stage,$(1),final,$$(OPENROAD) flow/scripts/eco.tcl)
 
 build/$(1)/final.v build/$(1)/final.def: build/$(1)/final.odb
 

@@ -33,6 +33,7 @@ set pin_layers {west M4 east M4}
 set pin_depth 0.192
 
 # POWER GRID
+set tile_pdn_halo 1.0                  ;# um between the tiles and the ends of the core grid's straps
 set pdn_straps {
   M5 {width 0.12  spacing 0.072 pitch 5.4  offset 1.0}
   M6 {width 0.288 spacing 0.096 pitch 5.4  offset 1.0}
@@ -97,6 +98,8 @@ set balance_passes 6
 set setup_margin 10                      ;# ps, for the loss from placement estimates to extraction
 set hold_margin 5
 set route_hold_margin 2
+set eco_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}  ;# the ECO's swaps for hold buffers, slowest first
+set eco_hold_margin 10                      ;# ps at FF that a swap must leave, for the wires that are routed again
 # Hold passes as in the tile: HB4 in RVT where setup keeps 40 ps, then HB1 in SLVT.
 set hold_passes {
   {HB4xp67_ASAP7_75t_R 40}
@@ -107,6 +110,10 @@ set hold_passes {
 # Share of each layer's tracks kept from the global router. At 0.25 it was still removing overflow after 20
 # extra iterations (45 minutes), at 0.15 it converged in 9.
 set routing_adjustment 0.15
+set min_clock_layer M4
+# M2 keeps more: the first detailed route's violations were mostly end-of-line and shorts on M2 in the strips
+# between the tiles and the memories, where the global router had filled M2 as far as the other layers.
+set routing_layer_adjustments {M2 0.3}
 
 # FILL
 # Each flavor's own fillers, because the placer fills a gap only with cells of its neighbours' implant.

@@ -6,6 +6,9 @@ set_dont_use $place_dont_use
 # M8 and M9 carry only the supply mesh.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 # The router stops with an error where congestion is left, so no layout with overflow goes on.

@@ -5,9 +5,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID AND MESH
-# Rails on M1 and M2 wherever there are rows, M5 and M6 straps outside the tiles, and an M7, M8 and M9 mesh
-# over the whole die. Where a tile's link pin on M6 faces the end of an M6 strap, 0.1 um away, the router must
-# reach that pin from M7.
+# Rails on M1 and M2 wherever there are rows, M5 and M6 straps outside the tiles and their halo, and an M7, M8
+# and M9 mesh over the whole die.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -45,8 +44,10 @@ define_pdn_grid -macro -name sram -cells $sram_cells -voltage_domains CORE -halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # TILES
-# The M7 straps cross the tiles' M6 supply pins.
-define_pdn_grid -macro -name tile -cells pea_tile -voltage_domains CORE -halo {0 0 0 0}
+# The M7 straps cross the tiles' M6 supply pins. The core grid's straps stop tile_pdn_halo short of each tile, so
+# that no strap end faces a link pin on M6 or a memory or switch pin on M5 at the tile's edge; the taps already
+# keep the rows 2 um away.
+define_pdn_grid -macro -name tile -cells pea_tile -voltage_domains CORE -halo [lrepeat 4 $tile_pdn_halo]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # The platform gives M8 and M9 no resistance, which stops the grid analysis. These values, from the extraction

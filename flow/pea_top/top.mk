@@ -34,7 +34,8 @@ build/pea_top/reports/place.png: build/pea_top/5_place.odb flow/pea_top/picture.
 	$(call run_stage,pea_top,picture,$(PYTHON_EXE) flow/pea_top/picture.py build/pea_top/5_place.def $@)
 
 # BACK END
-# Scan stitch, clock tree, global and detailed routing, post-route repair and fill, each a database of its own.
+# Scan stitch, clock tree, global and detailed routing, post-route repair and fill, and the timing ECO, each a
+# database of its own.
 # Extraction writes each corner's SPEF and the timing reports of a routed stage, in a session of its own.
 .PHONY: pea_top-scan pea_top-cts pea_top-grt pea_top-route pea_top-finish
 TOP_STAGE_INPUTS := flow/scripts/common.tcl flow/scripts/kit.tcl flow/pea_top/config.tcl flow/sdc/pea_top.func.sdc \
@@ -71,8 +72,14 @@ build/pea_top/9_route_SS.spef: build/pea_top/9_route.odb flow/scripts/extract.tc
 
 pea_top-finish: build/pea_top/final.odb build/pea_top/final.gds build/pea_top/final_SS.spef
 
-build/pea_top/final.odb: build/pea_top/9_route.odb build/pea_top/9_route_SS.spef flow/pea_top/finish.tcl $(TOP_STAGE_INPUTS)
-	$(call run_stage,pea_top,final,$(OPENROAD) flow/pea_top/finish.tcl)
+build/pea_top/10_repair.odb: build/pea_top/9_route.odb build/pea_top/9_route_SS.spef flow/pea_top/finish.tcl $(TOP_STAGE_INPUTS)
+	$(call run_stage,pea_top,10_repair,$(OPENROAD) flow/pea_top/finish.tcl)
+
+build/pea_top/10_repair_SS.spef: build/pea_top/10_repair.odb flow/scripts/extract.tcl flow/scripts/clock_report.tcl $(TOP_STAGE_INPUTS)
+	$(call run_stage,pea_top,10_repair_extract,STAGE=10_repair $(OPENROAD) flow/scripts/extract.tcl)
+
+build/pea_top/final.odb: build/pea_top/10_repair.odb build/pea_top/10_repair_SS.spef flow/scripts/eco.tcl $(TOP_STAGE_INPUTS)
+	$(call run_stage,pea_top,final,$(OPENROAD) flow/scripts/eco.tcl)
 
 build/pea_top/final.def build/pea_top/final.v: build/pea_top/final.odb
 

@@ -88,6 +88,55 @@ proc repair_hold {} {
   }
 }
 
+# ROUTED-LAYOUT CHANGES
+# layout_snapshot records each cell's place and master and each net's pins. reroute_changed then takes the wires
+# off every net whose pins changed or whose cells moved or were resized, and routes those nets again. It returns
+# the number of violations that detailed routing leaves, with its report at drc_report.
+proc layout_snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+  }
+  return [list $cells $nets]
+}
+
+proc reroute_changed {snapshot drc_report} {
+  lassign $snapshot cells nets
+  set block [ord::get_db_block]
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set dirty [expr {![dict exists $nets $name] ||
+      [dict get $nets $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getId }]]}]
+    foreach iterm [$net getITerms] {
+      if {$dirty} break
+      set inst [$iterm getInst]
+      set state [list [$inst getLocation] [[$inst getMaster] getName]]
+      if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $state} { set dirty 1 }
+    }
+    if {$dirty && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+  utl::info FLW 51 "$changed nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]
+    close $handle
+  }
+  return $violations
+}
+
 # REPORTS
 proc report_stage {stage} {
   global build
