@@ -159,8 +159,11 @@ $(1)-check-gate: build/$(1)/4_gpl.odb
 	$$(call run_check,$(1),gate_shift,STAGE=4_gpl MODE=shift $$(OPENROAD) flow/checks/flow_gate.tcl)
 	@! grep -E 'STA-[0-9]+.*not found' build/$(1)/logs/[0-9]_*.log build/$(1)/logs/gate_func.log build/$(1)/logs/gate_shift.log
 
-$(1)-check-floorplan: build/$(1)/4_gpl.odb
-	$$(call run_check,$(1),floorplan_rules,DESIGN=build/$(1)/4_gpl.odb $$(OPENROAD) flow/checks/floorplan_rules.tcl)
+# A level may judge its floorplan on the legalized placement (FLOORPLAN_STAGE.LEVEL), where global placement
+# leaves cells overhanging the core's edge.
+FLOORPLAN_STAGE.$(1) ?= 4_gpl
+$(1)-check-floorplan: build/$(1)/$$(FLOORPLAN_STAGE.$(1)).odb
+	$$(call run_check,$(1),floorplan_rules,DESIGN=build/$(1)/$$(FLOORPLAN_STAGE.$(1)).odb $$(OPENROAD) flow/checks/floorplan_rules.tcl)
 .PHONY: $(1)-check-gate $(1)-check-floorplan
 endef
 
@@ -241,8 +244,9 @@ ci-flow: check-gate check-gate-bad check-floorplan check-floorplan-bad signoff-e
 -include tests/scan_top/scan_top.mk
 
 # FUNCTION CHECKS
-# The bench at both levels (the tile is tested where it stands, in the top's bench) and the mutants.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# The bench at both levels (the tile is tested where it stands, in the top's bench), the mutants and, since the
+# RTL freeze, coverage.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 ci-function-top:
 	$(SIGNOFF) run signoff/pea_top.toml --only $(SIGNOFF_FUNCTION) --out build/ci/function-top

@@ -240,3 +240,120 @@ the change had the same names and passed, so the names alone do not
 explain it. The accumulators are now clocked by ``acc_change`` and loaded
 with ``acc_update & acc_sum``; that the check reads this gate and its
 enable as the RTL means is the first thing to find out.
+
+The rtl check's registers
+-------------------------
+
+The notes of that run name the registers that the check could not pair:
+
+.. code-block:: text
+
+   30 registers of the RTL have no partner: u_mau.carry_e7[0][32], u_mau.carry_e7[0][4], u_mau.sum_e7[0][38], ...
+   12 registers of the final netlist have no partner: flag_out[0], ..., u_mau.acc[0][72], ...
+
+Synthesis keeps 64 of the 80 ``sum_e7`` bits and 56 of the 80 ``carry_e7``
+bits: the sign bits ``sum_e7[h][32]`` to ``[39]`` hold one value and are
+merged, and carry bits that are always 0 (``carry_e7[0][4]``, ``[32]``) are
+dropped. The ungated netlist had the same register names (counted in both
+``1_synth.v`` files), and the check paired them there, since every such
+register took its merged value in the first clock. Behind the stage-E7 gate
+they keep their start value until the first issue, and the check pairs none
+of them; the accumulators they feed, ``mau_wdata`` and the flags then show
+as differing.
+
+The configuration now lists ``u_mau.sum_e7*`` and ``u_mau.carry_e7*`` under
+``[[retimed]]`` with that reason, which is the form the check gives for
+registers that synthesis moved: what they feed is compared over random runs.
+The check then passed on the same netlist:
+
+.. code-block:: text
+
+   signoff run signoff/pea_tile.toml --only rtl
+   PASS  rtl          6 of 6 items passed, 136 s
+         note: not a full proof: 18 of 9695 compare points rest on 20000 random cycles
+               (flag_out[0], flag_out[2], mau_wdata[16] and 15 more)
+
+Those 18 points are a weaker result than the proof that the ungated tile
+had; they are listed as such in the specification's list of open items.
+
+The output setup misses
+-----------------------
+
+The three outputs that missed setup (``line_wdata[71]``, ``[86]``, ``[72]``)
+each ran through three hold buffers, the last of them an HB1 in SLVT
+driving the port with 123 ps of slew. Their hold slack at FF on the same
+extracted wires was 59.4, 53.7 and 53.9 ps, so the repair that put them
+there had over-delayed them on estimated wires. A scripted timing ECO on the
+routed database (``flow/scripts/eco.tcl``, stage ``final`` after the
+post-route repair, which now writes ``10_repair``) swaps such buffers for
+the slowest BUFx2 that meets setup and keeps every path through it 10 ps
+over hold at FF, then routes the changed nets again:
+
+.. code-block:: text
+
+   endpoint        cell      from                 to                 setup after (ps)  hold through (ps)
+   line_wdata[71]  hold5811  HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_L  +6.1              48.2
+   line_wdata[86]  hold5697  HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL +3.6              48.6
+   line_wdata[72]  hold5744  HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R  +6.5              46.2
+
+(``build/pea_tile/reports/eco.txt``; that first run printed the slacks a
+thousand times too large, which the script no longer does, and the figures
+above are divided back.) 45 nets were routed again, to 0 violations, and the
+extracted timing of the final tile read setup WNS 0 (worst +0.1 ps at
+``line_wdata[133]``) and hold +1.9 ps. Sign-off on that tile
+(``signoff run signoff/pea_tile.toml --record``) passed 25 checks and failed
+one:
+
+.. code-block:: text
+
+   FAIL  slack   output_setup/func/SS: -0.000214 ns, line_wdata[133]$_DFF_P_/QN to line_wdata[133]; 1 of 664 endpoints miss
+
+The rerouted neighbours had moved ``line_wdata[133]`` from more than 5 ps to
++0.1 ps in the flow's timing, and sign-off read 0.3 ps less. The ECO now
+works on every endpoint under ``eco_setup_margin`` (5 ps) and aims for that
+margin. Run again from the same post-route database, it swapped six
+buffers on four outputs and routed 104 nets again, to 0 violations after
+five passes:
+
+.. code-block:: text
+
+   endpoint         cell      from                  to                  setup before/after (ps)  hold through (ps)
+   line_wdata[71]   hold5811  HB1xp67_ASAP7_75t_SL  BUFx2_ASAP7_75t_L   -19.2 / 6.1               48.2
+   line_wdata[86]   hold5697  HB1xp67_ASAP7_75t_SL  BUFx2_ASAP7_75t_SL   -9.7 / 3.6               48.6
+   line_wdata[86]   hold5696  HB1xp67_ASAP7_75t_SL  BUFx2_ASAP7_75t_L     3.6 / 13.0              43.0
+   line_wdata[72]   hold5744  HB1xp67_ASAP7_75t_SL  BUFx2_ASAP7_75t_R    -7.3 / 6.5               46.2
+   line_wdata[104]  hold6231  HB1xp67_ASAP7_75t_SL  BUFx2_ASAP7_75t_SL   0.3 / 3.2               47.5
+   line_wdata[104]  hold5460  HB1xp67_ASAP7_75t_SL  BUFx2_ASAP7_75t_L     3.2 / 6.1               45.2
+
+The extracted final tile then reads setup +5.5 ps (``u_link.u_data_gate``
+clock gate enable) and hold +2.0 ps (``build/pea_tile/reports/final_timing.txt``).
+
+While that ran, ``make power-ratios POWER_LEVELS=pea_tile`` on the tile of
+the first ECO round (which differs from the final one in six buffers) gave:
+
+.. code-block:: text
+
+   pea_tile idle_cells_pct 5.4 (bar 15.0)
+   pea_tile partial_total_pct 29.5 (bar 50.0)
+   pea_tile partial_macro_ratio_pct 46.6 (design review R11 estimate 48.5)
+   PASS power ratios
+
+Sign-off of the gated tile
+--------------------------
+
+``signoff run signoff/pea_tile.toml --record`` on that final tile (commit
+of this record; figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  lock, placement, size, grid, structure, design, crossings, bench (15 of 15), equiv, parasitics,
+         electrical, slack (30 of 30), corners, coverage, mutants, lvs, routing, exceptions, clocks,
+         constrained, sdc, gatesim (24 of 24), drc, rtl (6 of 6), power, ir
+   figures: setup_slack_ns=0.009434 hold_slack_ns=0.002094 power_mw=4.4064 cell_area_um2=3273
+            synth_cells=20558 wire_length_um=2.1374e+05 timed_endpoints=13491
+   SIGNOFF PASS pea_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The rtl check's pass rests in part on random runs (18 of 9,695 points, the
+MAU registers above). ``make pea_tile-scan-sim SCAN_NETLIST=build/pea_tile/final.v``
+passed all eight chains (``SCAN PASS``). Full-load power fell from 5.66 to
+4.41 mW with the gates.

@@ -65,41 +65,55 @@ proc tile_latency {corner} {
 
 proc balance_branches {estimate} {
   global balance_bar balance_margin balance_tolerance balance_buffer balance_passes sram_cells
-  set branches {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in [concat $sram_cells pea_tile]} continue
-    dict set branches [get_full_name $pin] [branch_of $pin]
-  }
   set tiles [get_pins -of_objects [get_cells -filter "ref_name == pea_tile" *] -filter "name == clk"]
   set added 0
   for {set pass 0} {$pass < $balance_passes} {incr pass} {
+    # A gate's branch is delayed ahead of the gate. Ungated registers, which the gates' branches leave early,
+    # are grouped by the leaf net that clocks them and delayed between the leaf and those registers.
+    set branches {}
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in [concat $sram_cells pea_tile]} continue
+      set gate [branch_of $pin]
+      if {$gate ne ""} {
+        dict set branches [get_full_name $pin] [list gate $gate]
+      } else {
+        dict set branches [get_full_name $pin] [list leaf [get_full_name [get_nets -of_objects $pin]]]
+      }
+    }
     lassign [::clock_arrival::measure clk] name pins means
     set early {}
+    set members {}
     foreach corner [dict keys $means] {
       set latest 0
       set times {}
       dict for {pin corners} $pins {
         set time [dict get $corners $corner]
         set latest [expr {max($latest, $time)}]
-        set gate [dict get $branches [sta::get_full_name $pin]]
-        if {$gate ne ""} { dict lappend times $gate $time }
+        set name [sta::get_full_name $pin]
+        if {[dict exists $branches $name]} {
+          dict lappend times [dict get $branches $name] $time
+          dict lappend members [dict get $branches $name] $name
+        }
       }
       set target [expr {1e12 * $latest - $balance_bar + $balance_margin}]
-      dict for {gate values} $times {
+      dict for {branch values} $times {
         set offset [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values] - $target}]
-        if {$offset < -$balance_tolerance && "$gate/CLK" ni $early} { lappend early $gate/CLK }
+        if {$offset >= -$balance_tolerance} continue
+        lassign $branch kind name
+        set loads [expr {$kind eq "gate" ? [list $name/CLK] : [lsort -unique [dict get $members $branch]]}]
+        if {$loads ni $early} { lappend early $loads }
       }
       # A tile's registers stand at its clock pin plus the latency of its view.
       foreach pin $tiles {
         set vertex [lindex [$pin vertices] 0]
         set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
         set offset [expr {1e12 * $arrival + [tile_latency $corner] - $target}]
-        if {$offset < -$balance_tolerance && [get_full_name $pin] ni $early} { lappend early [get_full_name $pin] }
+        if {$offset < -$balance_tolerance && [list [get_full_name $pin]] ni $early} { lappend early [list [get_full_name $pin]] }
       }
     }
     if {![llength $early]} break
-    foreach pin $early {
-      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pin] -buffer_name clkbuf_balance_$added \
+    foreach loads $early {
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $loads] -buffer_name clkbuf_balance_$added \
         -net_name clknet_balance_$added
       incr added
     }

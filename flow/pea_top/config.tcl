@@ -59,6 +59,13 @@ proc bump_origin {length} {
 # PLACEMENT
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx3_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 set place_density 0.5
+# Global placement is timing-driven but not routability-driven. The routability mode's estimate puts 47% of the
+# gcells in overflow in every run, over the tiles and memories, so on the gated top its inflation loop reverted
+# 14 times without a gain, and with both modes the placement diverged once the timing-driven repair had added
+# 2,113 buffers (overflow from 0.19 to 0.8, the density penalty without bound for 2,000 iterations). Without the
+# timing-driven mode, the placement stage's repair_design strung 50 buffers in a row on the BIST write select
+# into the 24 memories (-1,700 ps). The global router, which stops on any overflow, judges routability.
+set gpl_modes {-timing_driven}
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2}
 
 # SCAN CHAINS
@@ -100,6 +107,7 @@ set hold_margin 5
 set route_hold_margin 2
 set eco_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}  ;# the ECO's swaps for hold buffers, slowest first
 set eco_hold_margin 10                      ;# ps at FF that a swap must leave, for the wires that are routed again
+set eco_setup_margin 5                 ;# ps at SS that the ECO aims for, over the flow's 0.3 ps difference from sign-off
 # Hold passes as in the tile: HB4 in RVT where setup keeps 40 ps, then HB1 in SLVT.
 set hold_passes {
   {HB4xp67_ASAP7_75t_R 40}

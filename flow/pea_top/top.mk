@@ -7,6 +7,8 @@ export TILE_VIEWS
 .PHONY: pea_top-synth pea_top-floorplan pea_top-pdn pea_top-gpl pea_top-place pea_top-bumps pea_top-picture
 
 $(eval $(call level_stages,pea_top))
+# The top's global placement, in neither timing- nor routability-driven mode, leaves cells overhanging the core.
+FLOORPLAN_STAGE.pea_top := 5_place
 $(eval $(call level_checks,pea_top))
 
 build/pea_top/1_synth.v: $(TILE_VIEWS)/pea_tile_SS.lib

@@ -6,10 +6,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block [ord::get_db_block]
 
 # TIMING ECO ON THE ROUTED LAYOUT (slacks in ps, the unit of the kit's Liberty)
-# The post-route repair times its hold buffers on estimated wires. Where such a buffer now makes a setup miss
-# at SS on the extracted wires (a port path whose window between the corners is narrow), it is swapped for the
-# slowest of eco_buffers that meets setup, or else the fastest, and kept only if every path through it still
-# holds by eco_hold_margin at FF. The changed nets are routed again and the layout filled.
+# The post-route repair times its hold buffers on estimated wires. Where such a buffer now leaves less than
+# eco_setup_margin of setup at SS on the extracted wires (a port path whose window between the corners is narrow),
+# it is swapped for the slowest of eco_buffers that leaves the margin, or else the fastest, and kept only if every
+# path through it still holds by eco_hold_margin at FF. The changed nets are routed again and the layout filled.
 proc setup_slack {endpoint} {
   set path [find_timing_paths -to $endpoint -path_delay max -corner SS]
   return [expr {[llength $path] ? [get_property $path slack] : 1e9}]
@@ -34,10 +34,11 @@ proc endpoint_object {path} {
 set snapshot [layout_snapshot]
 global_route -start_incremental
 set swapped {}
-set misses [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
-utl::info FLW 60 "[llength $misses] endpoints miss setup at SS"
-foreach miss $misses {
-  set endpoint [endpoint_object $miss]
+set misses [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin]
+utl::info FLW 60 "[llength $misses] endpoints have less than $eco_setup_margin ps of setup at SS"
+# Path ends die with the next timing update, so the endpoints are taken first.
+set endpoints [lmap miss $misses { endpoint_object $miss }]
+foreach endpoint $endpoints {
   set endpoint_name [get_full_name $endpoint]
   set path [find_timing_paths -to $endpoint -path_delay max -corner SS]
   set holds {}
@@ -52,7 +53,7 @@ foreach miss $misses {
   # The buffer nearest the endpoint first: it drives the longest wire.
   foreach inst [lreverse [lsort -unique $holds]] {
     set slack [setup_slack $endpoint]
-    if {$slack >= 0} break
+    if {$slack >= $eco_setup_margin} break
     set original [get_property [get_lib_cells -of_objects [get_cells $inst]] name]
     set best $original
     set best_slack $slack
@@ -63,7 +64,7 @@ foreach miss $misses {
       if {$hold >= $eco_hold_margin && $trial > $best_slack} {
         set best $cell
         set best_slack $trial
-        if {$trial >= 0} break
+        if {$trial >= $eco_setup_margin} break
       }
     }
     replace_cell [get_cells $inst] [lindex [get_lib_cells */$best] 0]

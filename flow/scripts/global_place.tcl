@@ -19,7 +19,9 @@ foreach {cell port} [list TIELOx1_ASAP7_75t_$primary L TIEHIx1_ASAP7_75t_$primar
 global_connect
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# Timing- and routability-driven, unless the level's gpl_modes names fewer.
+if {![info exists gpl_modes]} { set gpl_modes {-timing_driven -routability_driven} }
+global_placement {*}$gpl_modes -density $place_density
 global_connect
 estimate_parasitics -placement
 
