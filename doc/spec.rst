@@ -898,7 +898,7 @@ outline is therefore:
    * - ``pea_tile``
      - 67.0 x 89.91 (329 rows)
      - 65.88 x 88.83
-     - 52% placed (3,052 um2), 56.5% routed (3,279 um2)
+     - 52% placed (3,045 um2), 55.9% routed (3,273 um2)
      - 1.34 tall to 1 wide
    * - ``pea_top``
      - 327.402 x 322.380
@@ -906,7 +906,9 @@ outline is therefore:
      - --
      - two rows of four tiles with their memory strips
 
-The routed figures are those of the tile's sign-off run. The top's die
+The placed figure is the gated tile's placement report, the routed figures its
+sign-off run (``signoff run signoff/pea_tile.toml``, cell area over core
+area). The top's die
 follows from the tile's outline, the memories and the 12 um channels.
 
 Power workloads

@@ -2,9 +2,11 @@
 # The tree builder balances the clock gates' branches against the ungated registers only coarsely, and a few
 # ungated leaves stand far from their registers. Every register counts for the port budgets, because scan_en
 # reaches them all in the functional mode, so the registers must lie within balance_bar ps of their mean at
-# every corner. The branch of a gate is its registers. At each corner the branches are aimed at the latest
-# register less balance_bar and balance_margin, and a branch whose mean lies more than balance_tolerance ps
-# before that at either corner gets one more delay buffer ahead of its gate in each pass.
+# every corner. The branch of a gate is its registers; the ungated registers form one branch for each leaf net.
+# At each corner a branch whose mean lies more than balance_tolerance ps before the registers' mean less
+# balance_bar and balance_margin gets one more delay buffer ahead of its gate, or between its leaf and its
+# registers, in each pass. (Aimed at the latest register instead, as before clock gating, the branches chased
+# the two latest leaves: 225 buffers moved the mean 130 ps later, away from the SRAM clocks' taps.)
 # LEAF SPLIT
 # The tree's leaf buffers stand on its own grid, and the top's registers stand thinly in long bands, so some
 # leaves ran 50 to 90 um of wire to their registers. A leaf whose register clock pins see more than
@@ -63,10 +65,41 @@ proc tile_latency {corner} {
   return $value
 }
 
+# The balance buffers in a row ahead of a pin, the nearest first.
+proc balance_chain {pin} {
+  set chain {}
+  set pin [get_pins $pin]
+  while {1} {
+    set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$source eq ""} break
+    set inst [get_cells -of_objects $source]
+    if {![string match clkbuf_balance* [get_full_name $inst]]} break
+    lappend chain [get_full_name $inst]
+    set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  }
+  return $chain
+}
+
+# Takes a buffer out through the resizer, which keeps the timing and parasitics state in step, and tells whether
+# it went (the resizer keeps some, RSZ-0097). The tree's cells
+# and nets are held from repair, so the hold is lifted first. remove_buffers with no name would strip every
+# buffer, so the name must match exactly one cell.
+proc unbuffer {name} {
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] != 1} { error "unbuffer: $name names [llength $cells] cells" }
+  unset_dont_touch $cells
+  foreach net [get_nets -of_objects [get_pins -of_objects $cells]] {
+    if {[get_full_name $net] ni {VDD VSS}} { unset_dont_touch $net }
+  }
+  remove_buffers $cells
+  return [expr {[llength [get_cells -quiet $name]] == 0}]
+}
+
 proc balance_branches {estimate} {
   global balance_bar balance_margin balance_tolerance balance_buffer balance_passes sram_cells
   set tiles [get_pins -of_objects [get_cells -filter "ref_name == pea_tile" *] -filter "name == clk"]
   set added 0
+  set removed 0
   for {set pass 0} {$pass < $balance_passes} {incr pass} {
     # A gate's branch is delayed ahead of the gate. Ungated registers, which the gates' branches leave early,
     # are grouped by the leaf net that clocks them and delayed between the leaf and those registers.
@@ -82,22 +115,30 @@ proc balance_branches {estimate} {
     }
     lassign [::clock_arrival::measure clk] name pins means
     set early {}
+    set late {}
     set members {}
     foreach corner [dict keys $means] {
-      set latest 0
       set times {}
       dict for {pin corners} $pins {
         set time [dict get $corners $corner]
-        set latest [expr {max($latest, $time)}]
         set name [sta::get_full_name $pin]
         if {[dict exists $branches $name]} {
           dict lappend times [dict get $branches $name] $time
           dict lappend members [dict get $branches $name] $name
         }
       }
-      set target [expr {1e12 * $latest - $balance_bar + $balance_margin}]
+      set target [expr {1e12 * [dict get $means $corner] - $balance_bar + $balance_margin}]
       dict for {branch values} $times {
         set offset [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values] - $target}]
+        # A branch later than the mean plus balance_bar less balance_margin loses one of the balance buffers
+        # ahead of it, where an earlier pass or stage put them.
+        if {$offset > 2 * ($balance_bar - $balance_margin) + $balance_tolerance} {
+          lassign $branch kind name
+          set pin [expr {$kind eq "gate" ? "$name/CLK" : [lindex [dict get $members $branch] 0]}]
+          set chain [balance_chain $pin]
+          if {[llength $chain] && $chain ni $late} { lappend late $chain }
+          continue
+        }
         if {$offset >= -$balance_tolerance} continue
         lassign $branch kind name
         set loads [expr {$kind eq "gate" ? [list $name/CLK] : [lsort -unique [dict get $members $branch]]}]
@@ -111,7 +152,15 @@ proc balance_branches {estimate} {
         if {$offset < -$balance_tolerance && [list [get_full_name $pin]] ni $early} { lappend early [list [get_full_name $pin]] }
       }
     }
-    if {![llength $early]} break
+    if {![llength $early] && ![llength $late]} break
+    foreach chain $late {
+      foreach name $chain {
+        if {[unbuffer $name]} {
+          incr removed
+          break
+        }
+      }
+    }
     foreach loads $early {
       insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $loads] -buffer_name clkbuf_balance_$added \
         -net_name clknet_balance_$added
@@ -120,6 +169,6 @@ proc balance_branches {estimate} {
     detailed_placement
     eval $estimate
   }
-  utl::info FLW 70 "$added delay buffers ahead of clock gates and tiles"
+  utl::info FLW 70 "$added delay buffers ahead of clock gates, leaves and tiles, $removed taken out"
   return $added
 }

@@ -10,8 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # FUNCTIONAL MODE
 # test_mode is a static pin, held low in functional operation. It gates the SRAM enables and the DMA grants in
 # every memory control across the die, and timed as a data input it ran 450 ps of wire from the west edge into
-# the DMA arbitration. It is timed in no mode, as in the tile.
-set_case_analysis 0 [get_ports test_mode]
+# the DMA arbitration. It is timed in no mode, as in the tile. The flow leaves it free (flow_scan_free) but gives
+# it no budget, so that the electrical repair buffers its net: held constant, it was left unbuffered with 54
+# loads and 3.4 ns of slew at global route, which sign-off's slew check reads in every mode.
+if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # scan_en is low in functional operation and switches only in shift mode, which times it at the shift clock.
 # The flow leaves it free (flow_scan_free), so that its repair also sees the hold of the shift paths.
