@@ -102,3 +102,79 @@ the late ``flag_data`` leaf. An SRAM clock is tapped 40 ps ahead of the
 mean at the clock tree stage and would have been left 170 ps early. The aim
 is now the mean less 42.5 ps: only branches more than 52.5 ps early get a
 buffer.
+
+A branch more than 52.5 ps after the mean now loses one balance buffer
+ahead of it (through ``remove_buffers``, which keeps the resizer's state;
+it refuses some, RSZ-0097, and the next in the row is tried). On the
+global-route database this gave:
+
+.. code-block:: text
+
+   4 delay buffers added, 1 taken out
+   corner    min_ps   mean_ps    max_ps   skew_ps   port_skew_ps  registers over
+   SS         623.2     681.4     755.1     131.9           73.7  4
+   FF         380.1     409.5     459.4      79.4           50.0  0
+
+The four left are ``flag_data[28]`` to ``[31]``, 73 ps after the mean at
+SS. They sit on one leaf with registers up to 80 um apart, so their branch
+as a whole is not late, and the balance does not reach them; a leaf split by
+place at the clock tree stage is the remedy, not yet written. The finishing
+stage runs this balance on the extracted wires before its repair.
+
+Scan
+----
+
+``make pea_top-scan-sim`` on the new scan netlist (``6_scan.v``) and the
+signed-off tile's netlist shifted a flush and a pattern through all nine
+chains (``SCAN PASS``).
+
+Tile IR share and the top's M7 pitch
+------------------------------------
+
+The tile's own drop at 1.25 x full load, fed where the top's M7 straps
+cross its M6 pins, is over its share of 0.625% (``make ir-maps
+POWER_LEVELS=pea_tile`` on the signed-off gated tile, feeds from this
+build's ``3_pdn.odb``):
+
+.. code-block:: text
+
+   M7 pitch 10.8 um (this build):   VDD 0.68%, VSS 0.67%
+   M7 pitch 5.4 um (scratch grid):  VDD 0.60%, VSS 0.62%
+
+The second line comes from the same floorplan with the M7 pitch halved in
+a scratch power grid (``build/scratch_m7/``), which this build does not
+use. Halving the pitch brings the tile within its share; it changes the
+top's grid and so waits for the next top build.
+
+Detailed route
+--------------
+
+``make pea_top-route THREADS=8`` (after ``make -t`` of the earlier stages,
+whose targets were older than the functional SDC's ``test_mode`` change,
+which they do not read past the global route) converged to 0 violations in
+13 passes, 69 minutes:
+
+.. code-block:: text
+
+   pass        0      1      2    3    4    5   6   7   8  9  10  11  12
+   violations  18819  5529   4679 632  227  106 56  25  18 8  3   3   0
+
+After pass 2 the 4,679 markers were nearly all on M2 to M4 (1,881
+end-of-line keep-outs on M2), and 13 on M6, where the first build had
+stalled: the halo took the link pins' conflicts away. The extracted routed
+top (``reports/9_route_timing.txt``, ``9_route_clock.txt``) read setup WNS
+-30.0 ps, hold -6.5 ps, and port skew at SS 93.1 ps with 13 registers over
+(earliest ``link_open``).
+
+Post-route repair
+-----------------
+
+The first run of the finishing stage stopped in the branch balance with
+GRT-0703 (no segment of the routing connects to a pin position): taking a
+balance buffer out moves its loads onto a routed net whose wires do not reach
+them, which the incremental global router cannot read. The finishing stage
+now balances without removals (``balance_branches {} 0``); removals stay in
+the clock tree stage. The second run added 7 delay buffers (``FLW-0070``),
+buffered 113 nets for slew (the ``test_mode`` net among them), and its
+setup and hold repair on the extracted wires ended at +0.1 ps setup and no
+hold miss (20 hold buffers).

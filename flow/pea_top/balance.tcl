@@ -95,7 +95,7 @@ proc unbuffer {name} {
   return [expr {[llength [get_cells -quiet $name]] == 0}]
 }
 
-proc balance_branches {estimate} {
+proc balance_branches {estimate {remove 1}} {
   global balance_bar balance_margin balance_tolerance balance_buffer balance_passes sram_cells
   set tiles [get_pins -of_objects [get_cells -filter "ref_name == pea_tile" *] -filter "name == clk"]
   set added 0
@@ -131,8 +131,9 @@ proc balance_branches {estimate} {
       dict for {branch values} $times {
         set offset [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values] - $target}]
         # A branch later than the mean plus balance_bar less balance_margin loses one of the balance buffers
-        # ahead of it, where an earlier pass or stage put them.
-        if {$offset > 2 * ($balance_bar - $balance_margin) + $balance_tolerance} {
+        # ahead of it, where an earlier pass or stage put them, unless remove is 0. (On a routed database the
+        # incremental global router stops with GRT-0703 once a removal gives a net pins off its wires.)
+        if {$remove && $offset > 2 * ($balance_bar - $balance_margin) + $balance_tolerance} {
           lassign $branch kind name
           set pin [expr {$kind eq "gate" ? "$name/CLK" : [lindex [dict get $members $branch] 0]}]
           set chain [balance_chain $pin]

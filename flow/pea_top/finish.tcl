@@ -21,7 +21,7 @@ if {$repair} {
   source flow/pea_top/balance.tcl
   set gates [get_cells -filter "ref_name =~ ICG*" *]
   unset_dont_touch $gates
-  balance_branches {}
+  balance_branches {} 0
   set_dont_touch $gates
   foreach inst [$block getInsts] {
     if {[string match clkbuf_balance* [$inst getName]]} { $inst setPlacementStatus FIRM }
