@@ -178,3 +178,58 @@ the clock tree stage. The second run added 7 delay buffers (``FLW-0070``),
 buffered 113 nets for slew (the ``test_mode`` net among them), and its
 setup and hold repair on the extracted wires ended at +0.1 ps setup and no
 hold miss (20 hold buffers).
+
+The finishing stage (``10_repair``) added 98 cells, 20 of them hold
+buffers, and its incremental detailed route ended with 0 violations after
+seven passes (3,783 after the first). Extracted (``10_repair_timing.txt``,
+``10_repair_clock.txt``):
+
+.. code-block:: text
+
+   setup WNS -0.6 ps (dma1_try[13]), hold +0.2 ps
+   corner    min_ps   mean_ps    max_ps   skew_ps   port_skew_ps  registers over
+   SS         609.3     670.4     731.1     121.8           61.2  0
+   TT         448.7     499.4     548.8     100.0           50.7  0
+   FF         360.1     404.9     449.9      89.7           45.0  0
+
+Timing ECO and final layout
+---------------------------
+
+The ECO stage found 9 endpoints under 5 ps at SS and swapped one hold
+buffer (``hold15651``, HB4xp67 to BUFx2 in RVT, on ``dma1_try[13]``: setup
+-0.6 to +34.9 ps in its own estimate, hold through it 26.4 ps); 2 nets were
+routed again, to 0 violations. The final top (``final_timing.txt``,
+``final_clock.txt``) reads setup WNS 0, hold +0.2 ps, the same clock table
+as above, and 102 pins over the 320 ps slew limit at SS (worst 501.7 ps at
+``_18601_/A1``). GDS: ``make pea_top-finish`` streams it with the tile's GDS
+merged. The picture (``make pea_top-route-picture``) is
+``doc/images/pea_top_routed.png``.
+
+The slew misses are nets that the post-route repair did not buffer: it found
+116 slew violations on the extracted wires of the routed top and buffered
+113 nets, but nets such as ``net14601`` (a BUFx6f driving four loads 110 um
+away, 502 ps) kept their slew through the repair. A slew repair in the ECO
+stage with a 30% margin (``eco_slew_margin``, written into
+``flow/scripts/eco.tcl`` but not set for any level) was tried on the same
+post-route database: it added 467 cells, and its incremental detailed route
+had reached the first pass's 20% with 2,125 violations when it was stopped
+for time. That layout was not finished or judged, and the committed
+configuration does not use it.
+
+Own checks on the final top
+---------------------------
+
+* ``make bist-ring bist-ring-bad`` (final netlists of both levels): clean
+  status ``a000000005``, with PE 5 bank 1 bit 17 of word 90 stuck at 0
+  ``a010000005`` (that macro's fail bit), ``BIST RING PASS``; the planted
+  expectation of a clean status with the fault fails as it must.
+* ``make pea_top-scan-sim pea_top-scan-sim-bad TOP_SCAN_NETLIST=build/pea_top/final.v``:
+  all nine chains shift a flush and a pattern (``SCAN PASS``, lengths 3,132
+  to 3,142 and 114); the cut netlist fails exactly chains 3 and 8.
+* ``make flat-timing`` (both final netlists, each tile with its SPEF by
+  path, our extraction of the top): SS func views and flat PASS; SS shift
+  views and flat FAIL with hold -4.0 ps (TNS -6.7 ps, 2 paths), a path
+  inside the top from a scan neighbour into ``u_bcast.slots_left[0]``,
+  whose leaf the finishing stage's balance had put behind two delay
+  buffers. Both the views and the flat model read the same -4.0 ps, so the
+  tiles' models agree; sign-off's own extraction passes that path (below).

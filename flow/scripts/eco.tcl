@@ -75,6 +75,22 @@ foreach endpoint $endpoints {
   }
 }
 
+# SLEW
+# A level that sets eco_slew_margin has its slew and capacitance repaired once more on the extracted wires. The
+# post-route repair times them against the incremental global route, which can show a detoured net short.
+set slew_buffers 0
+if {[info exists eco_slew_margin]} {
+  set cells [llength [get_cells *]]
+  # The clock gates stay held for the tree's balance, which bars a buffer ahead of their enables; the repair
+  # sizes no clock net, so they are freed for it.
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} { unset_dont_touch $gates }
+  repair_design -slew_margin $eco_slew_margin -verbose
+  if {[llength $gates]} { set_dont_touch $gates }
+  set slew_buffers [expr {[llength [get_cells *]] - $cells}]
+  utl::info FLW 62 "slew repair added $slew_buffers cells"
+}
+
 set path $build/reports/eco.txt
 set handle [open $path w]
 puts $handle "endpoint cell from to setup_before_ps setup_after_ps hold_through_ps"
@@ -82,7 +98,7 @@ foreach row $swapped { puts $handle [join $row " "] }
 close $handle
 utl::info FLW 61 "[llength $swapped] hold buffers swapped, listed in $path"
 
-if {[llength $swapped]} {
+if {[llength $swapped] || $slew_buffers} {
   remove_fillers
   detailed_placement
   global_connect
