@@ -233,3 +233,35 @@ Own checks on the final top
   whose leaf the finishing stage's balance had put behind two delay
   buffers. Both the views and the flat model read the same -4.0 ps, so the
   tiles' models agree; sign-off's own extraction passes that path (below).
+* The same check at FF: func views PASS, func flat FAIL with hold -0.2 ps
+  (one path, ``u_tile_1/line_wdata[166]`` into its line memory), 7.2 ps
+  worse flat than with the tile's Liberty view, which is the gap between a
+  block alone and in place that the tile's hold margin must cover.
+* At FF in shift mode the flat run misses hold by 3.2 ps (TNS -5.2 ps);
+  the views run passes.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/pea_top.toml --record --out build/signoff/pea_top`` on
+the final top of commit ``f1edcee`` (figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench (16 of 16), equiv, crossings, coverage, gatesim (24 of 24),
+         rtl (6 of 6), placement, grid, parasitics, slack (36 of 36), corners, power, exceptions,
+         constrained, sdc, macros, mutants, ir, routing, lvs, drc, levels, goals
+   FAIL  electrical   slew/func/SS: 102 pins over; worst _18601_/A1 0.5017 ns (at most 0.32)
+   FAIL  clocks       slew/func/TT: 104.82 ps (at most 60), u_ring.g_sync[8].u_sync.d$_DFF_P_/CLK; 23 of 1234 pins over
+   SIGNOFF FAIL pea_top (not signed off): 27 passed; failed: clocks, electrical
+
+   setup_slack_func_SS_ns=0.001715 hold_slack_func_FF_ns=0.000534 hold_slack_shift_SS_ns=0.013209
+   port_skew_ns=0.06064 (at most 0.0625, 0 of 902 port registers over at SS, TT and FF)
+   ir_drop_pct=0.877 (VDD 0.711%, VSS 0.877%, at most 1.9, fed at the bumps)
+   power_mw=163.8 (macro_power_mw 157.1: the eight tiles at 4.406 mW each, and the memories at their Liberty power and power.macro_mw)
+   drc_violations=0 router_violations=0 placed_cells=20532 cell_area_um2=2467.7 utilisation_pct=71.3
+   wire_length_um=994726 vias=380370 all_levels_cells=150818
+
+The top's setup, hold, port skew, IR drop, DRC and LVS pass at sign-off.
+The two failures are the slew misses above. The run started before the
+pending rows for them were written, so it reads FAIL rather than OPEN.
