@@ -159,3 +159,43 @@ this table.
      - not run
      - 3,045 (52%)
      - 20,103
+   * - idle_gating, ECO and sign-off
+     - tile
+     - timing ECO, sign-off (SIGNOFF PASS)
+     - +9.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 3,273 (55.9%)
+     - 20,558 synthesized
+   * - top_gated
+     - top
+     - global route, after repair
+     - -27.9
+     - -123.8
+     - +5.1
+     - 0 (M2 at 0.3)
+     - --
+     - 74,779 with macros
+     - --
+   * - top_gated
+     - top
+     - detailed route, extracted
+     - -30.0
+     - -99.1
+     - -6.5
+     - 0
+     - 0 in 13 passes
+     - 74,779 with macros
+     - --
+   * - top_gated, sign-off
+     - top
+     - post-route repair, timing ECO, sign-off (FAIL: electrical, clocks)
+     - +1.7
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 2,467.7 cells, 71.3% with macros
+     - 20,532 placed

@@ -264,4 +264,36 @@ the final top of commit ``f1edcee`` (figures in ``runs/signoff.csv``):
 
 The top's setup, hold, port skew, IR drop, DRC and LVS pass at sign-off.
 The two failures are the slew misses above. The run started before the
-pending rows for them were written, so it reads FAIL rather than OPEN.
+pending rows for them were written, so it reads FAIL. With the rows in
+``signoff/pending`` (``pea_top:electrical``, ``pea_top:clocks:slew/*``),
+``signoff run signoff/pea_top.toml --only clocks,electrical`` reads
+``open: clocks, electrical``.
+
+Power ratios and SLVT share on the final design
+-----------------------------------------------
+
+``make power-ratios slvt-share THREADS=3`` on the final netlists and
+extracted wires of both levels (the signed-off gated tile, the top of commit
+``f1edcee``), activity from the bench's workload, idle and partial runs on
+the gate-level netlists, power at TT:
+
+.. code-block:: text
+
+   pea_top: power in mW at TT
+     run           cells    macros     total  u_tile_0
+     workload      91.79     59.50    151.29     10.72
+     idle           6.59      2.80      9.39      0.57
+     partial       19.79     27.70     47.49      3.19
+   pea_tile idle_cells_pct 5.4 (bar 15.0)     pea_tile partial_total_pct 29.5 (bar 50.0)
+   pea_top idle_cells_pct 7.2 (bar 15.0)      pea_top partial_total_pct 31.4 (bar 50.0)
+   pea_top partial_macro_ratio_pct 46.6 (design review R11 estimate 48.5)
+   pea_top partial_margin_pct 18.6: standard cells may draw 47.95 mW in partial load and draw 19.79 mW
+   PASS power ratios
+   pea_tile slvt_share 10.4% (bar 35.0%), utilization 56.4% (bar 61.0%)
+   pea_top slvt_share 8.9% (bar 35.0%), utilization 71.3%
+   PASS pea_tile cell share, PASS pea_top cell share
+
+The idle target is met at both levels with the clock gates (22.7% and
+23.3% before them). The partial ratio keeps 18.6 points of margin at the top
+(R11), with the macros at 46.6% of the partial total against the 48.5%
+estimated.
