@@ -180,6 +180,9 @@ of each supply.
 .. image:: ../doc/images/pea_tile_ir_vdd.png
    :width: 360
 
+(The committed maps were later replaced by those of the final gated design,
+whose figures are in *Top on the frozen RTL*, ``runs/top_gated.rst``.)
+
 The worst drop lies in the dense logic of the lower half and along the east
 edge, where the nearest M7 strap of VDD (at 66.9 um) misses the pins, which
 end at 66.42 um. Two trials with other feed points show how much of the drop

@@ -297,3 +297,25 @@ The idle target is met at both levels with the clock gates (22.7% and
 23.3% before them). The partial ratio keeps 18.6 points of margin at the top
 (R11), with the macros at 46.6% of the partial total against the 48.5%
 estimated.
+
+IR drop maps on the final design
+--------------------------------
+
+``make ir-maps THREADS=4`` (static drop at 1.25 x full load, each tile at
+its workload power from the top-level run, each memory at its enabled
+figure, the top fed at its bumps, the tile where the final top's M7 straps
+cross its M6 pins):
+
+.. code-block:: text
+
+   pea_tile VDD 0.68%, VSS 0.67% at 1.25 x full load (share 0.625%): over its share
+   pea_top  VDD 1.04%, VSS 1.24% at 1.25 x full load (share 2.375%)
+   VDD sum 1.72%, VSS sum 1.91% (limit 3.0%)
+
+The maps are ``doc/images/pea_tile_ir_vdd.png``, ``pea_tile_ir_vss.png``,
+``pea_top_ir_vdd.png`` and ``pea_top_ir_vss.png`` (this run; they replace
+the maps of the ungated design). Sign-off's own full-load figure at the top
+is 0.71% VDD and 0.88% VSS against the 1.9% share (R10).
+
+.. image:: ../doc/images/pea_top_ir_vss.png
+   :width: 360
