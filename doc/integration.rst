@@ -18,6 +18,17 @@ them is marked *pre-closure* in the tables and will be measured again on the
 release build. Budgets, loads and the memories' stated power are inputs of
 the design and do not change with the build.
 
+Build
+-----
+
+``make pea_tile-finish`` builds the routed tile (detailed route, post-route
+repair to ``10_repair``, the timing ECO to ``final``, extraction in a
+session of its own, GDS). ``make pea_tile-views TILE_VIEW_SOURCE=final``
+writes its hand-off views (LEF, Liberty for each corner in its own session,
+GDS, netlist, SPEF), and the ``pea_top-*`` targets build the top on them in
+the same stages (``pea_top-place``, ``-scan``, ``-cts``, ``-grt``,
+``-route``, ``-finish``). ``RF_ENTRIES`` is 32.
+
 Views
 -----
 
@@ -101,6 +112,14 @@ Outline and pins
 The die is 327.402 x 322.380 um with its origin at the lower left corner.
 The tile is 67.0 x 89.91 um. Every signal pin of the top lies on the west or
 east edge, 0.192 um deep, and no pin lies on the north or south edge.
+
+.. image:: images/pea_tile_routed.png
+   :width: 300
+   :alt: Routed pea_tile, 67.0 x 89.91 um, routing layers M2 to M6
+
+The routed tile (``make pea_tile-finish``, drawn from
+``build/pea_tile/final.gds`` by ``flow/scripts/gds_picture.py``) is of
+commit ``f1edcee``.
 
 .. list-table:: Top pins, by edge from south to north (``build/handoff/pea_top/pea_top.lef``)
    :header-rows: 1

@@ -329,3 +329,74 @@ this table.
      - 0
      - 3,280.1 cells, 57.9%
      - 22,509 placed
+
+Present databases
+-----------------
+
+``pea_tile`` gives SIGNOFF PASS on the RTL of the first freeze (commit
+``cafff65``, ``signoff run signoff/pea_tile.toml --record``, figures in
+``runs/signoff.csv`` and *Idle clock gating*). ``pea_top`` was rebuilt from
+synthesis on the frozen RTL and the signed-off tile's views, routed to 0
+violations and taken to GDS (commit ``f1edcee``, *Top on the frozen RTL*).
+Its sign-off run fails on slew (data and clock pins), which stands in
+``signoff/pending``. The top has not yet been built again on the RTL of the
+second freeze (see `RTL freeze`_).
+
+The tile outline has since changed from 67.0 x 89.91 um (1.34 tall to 1
+wide) to 64.8 x 90.72 um (1.40), and the top's die to 318.762 x 324.000 um
+(*Tile outline at 1.4 to 1*). The tile was built again to GDS on that
+outline and on the RTL of commit ``c979734`` (*Tile on the new outline and
+RTL*). The top has not been built on the new outline. The closure flow for
+the top (slew margins by stage, leaves split by place, a second balance
+rule, the halved M7 grid, wider repair margins) was tried on the first
+pass's floorplan to GDS (*Top closure, partial run*). The top's routed
+layout, picture and sign-off figures given for the hand-off are those of
+commit ``f1edcee``.
+
+Open items
+----------
+
+Open items stand in ``signoff/pending`` with their figures. The bench has no
+open item (``tb/pending`` is not used).
+
+* The top's sign-off fails on slew: 102 data pins at SS up to 0.50 ns on
+  nets that the post-route repair left with long wires, and 23 register
+  clock pins at TT up to 104.8 ps on leaves at the east edge. A slew repair
+  in the ECO stage is written (``eco_slew_margin``) but was not carried to a
+  finished layout.
+* Flat timing across the hierarchy misses hold in shift mode at SS by
+  4.0 ps on two paths inside the top (this project's extraction, while
+  sign-off's passes them).
+* The tile's IR share at 1.25 x full load is over its 0.625% (0.68% VDD,
+  0.67% VSS). A scratch grid with the top's M7 pitch halved gave 0.60% and
+  0.62%, for the next top build.
+* The tile rebuilt on the 1.4 to 1 outline misses setup on ``line_wdata``
+  by 7.8 ps and hold on one scan input by 5.8 ps at sign-off. The top has
+  not been built on that outline.
+* The closure flow for the top was taken to GDS on the first pass's
+  floorplan and through sign-off's electrical, clocks and slack checks (not
+  recorded): 1 data pin over the slew limit (102 before), setup +6.1 ps,
+  hold -0.1 ps, but 15 register clock pins over 60 ps at TT (worst
+  110.6 ps) and port skew of 93.8 ps at SS, which the first pass met
+  (*Top closure, partial run*).
+* The top's Liberty view misses the flat top by more than 8 ps at 1,005
+  port checks at SS and 90 at FF (*Hand-off views of the final databases*).
+
+Weaknesses of the checks that are not pending rows are listed in
+*Houilles-PEA own checks*, section *Weaknesses*. What each run did not run
+is noted in its record.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c979734``: the files in ``rtl/`` as they stand
+there. It was first frozen at commit ``1c76bf9`` after the clock gating of
+commit ``c36a7ec``, called for by the idle power ratio (``pea_tile
+idle_cells_pct 22.7 (bar 15.0)``, ``make power-ratios`` on the routed tile
+of commit ``a4a7b1a``), and the tile signs off on that RTL. The freeze was
+declared again at ``c979734``, whose one change is the MAU's stage-E7
+registers, called for by the ``rtl`` check's report on the ``[[retimed]]``
+entry (``note: not a full proof: 18 of 9695 compare points rest on 20000
+random cycles``, design review C7). From the freeze on, coverage runs in CI
+with the bench and the mutants, and every later RTL change names the report,
+review finding or failing test that calls for it.

@@ -1,0 +1,103 @@
+Houilles-PEA own checks
+=======================
+
+Sign-off is the ``signoff`` command installed on the machine, configured in
+``signoff/`` for ``pea_tile`` and ``pea_top``. Only its SIGNOFF PASS counts
+as signed off. We write no copy, wrapper or test of its checks. Our own
+checks cover the rest: the four-state reset simulation, scan shift through
+every chain, BIST through the ring, flat timing across the hierarchy, the
+power, SLVT and IR targets, the hand-off views, and the flow's gate and
+floorplan rules.
+
+CI
+--
+
+CI runs ``make -j4 ci`` on a clean checkout. It runs:
+
+* ``signoff run --only lock,design,bench,mutants,coverage`` at both levels,
+* the four-state reset simulation and its planted failure,
+* the flow through global placement of ``pea_tile`` with its gate
+  (unconstrained endpoint, unmatched constraint, illegal macro, unconnected
+  supply) and the floorplan rule check, each with a planted failure,
+* ``signoff run --early`` on the placed tile,
+* ``signoff run --early`` on the synthesized top.
+
+Coverage has run in CI with the bench and the mutants from the RTL freeze
+on (*Runs*, section *RTL freeze*). On a clean clone of commit ``66b0e02``
+with an empty HOME the command passed in 815 s.
+
+Full rebuild
+------------
+
+``make signoff`` rebuilds both levels to GDS, runs the sign-off command at
+each level and every check below, and fails at the end if any step failed.
+It takes hours and runs outside CI.
+
+Checks
+------
+
+Each of these fails on a bad input, which its ``-bad`` target plants.
+
+* ``make xcheck`` (``tests/xcheck/``): four-state reset simulation of
+  ``pea_top`` in Icarus. ``-DSKIP_RESET`` must make it fail.
+* ``make pea_tile-scan-sim`` (``tests/scan/``): a flush and a pattern
+  through every chain of the tile (``SCAN_NETLIST``, the scan stage's or the
+  final netlist). The final tile netlist passes all eight chains.
+  ``make pea_tile-scan-sim-bad`` cuts chain 3 and must fail.
+* ``make pea_top-scan-sim`` (``tests/scan_top/``): the eight core chains of
+  the top, each through the top and all eight tiles, and the ``clk_ring``
+  chain are flushed, measured and shifted with a pattern, on the top's scan
+  netlist (``TOP_SCAN_NETLIST``, default ``build/pea_top/6_scan.v``) with
+  the tile's final netlist. ``make pea_top-scan-sim-bad`` cuts core chain 3
+  and the ``clk_ring`` chain among the top's flops and must fail exactly
+  those two. Both pass on the final top netlist
+  (``TOP_SCAN_NETLIST=build/pea_top/final.v``).
+* ``make bist-ring`` (``tests/bist_ring/``): BIST started and read back
+  through the ring on gate-level netlists (``BIST_TOP_NETLIST``,
+  ``BIST_TILE_NETLIST``). A clean run must read status ``a000000005``, and
+  a run with PE 5 bank 1 bit 17 of word 90 stuck at 0 must read that
+  macro's fail bit, ``a010000005``. ``make bist-ring-bad`` expects a clean
+  status with the fault and must fail. Both pass on the final netlists of
+  both levels (*Top on the frozen RTL*, earlier figures in *BIST through the
+  ring on final netlists*).
+* ``make flat-timing`` (``flow/timing/``): both final netlists as one
+  design, each tile instance with its own SPEF, at SS and FF in both modes.
+  ``make flat-timing-bad`` plants a missing SPEF, an unmatched constraint
+  and a setup miss. On the final top it misses hold in three of its four
+  runs (*Top on the frozen RTL*, ``signoff/pending``). Earlier figures are
+  in *Flat timing across the tile and the top*.
+* ``make power-ratios``, ``make slvt-share`` and ``make ir-maps``
+  (``flow/power/``): idle and partial-load ratios from gate-level activity
+  of the bench's runs, the SLVT share and utilization of each final
+  database, and static IR maps of each rail at each level at 1.25 x full
+  load. Figures on the final design are in *Top on the frozen RTL*, and
+  earlier ones and maps in *Power ratios, SLVT share and IR drop*.
+* ``make handoff-check`` (``flow/handoff/``): each level's LEF abstract
+  against its GDS (size, pins, pin layers) and against the floorplan's pin
+  sides and layers, and the top's Liberty view at SS and FF, timed with the
+  functional SDC's port budgets, against the flat top port by port.
+  ``make handoff-check-bad`` plants a tile pin on the wrong edge, a top pin
+  on the wrong layer and a view arc 20 ps late, each of which must fail.
+  The LEF check passes at both levels. The view misses the flat top by
+  more than 8 ps at 1,005 port checks at SS and 90 at FF, through the
+  tiles' own views, long nets at the DMA write data inputs and scan
+  outputs, and one output with two paths (``signoff/pending``). Figures and
+  causes are in *Houilles-PEA integration notes*, section *Hand-off checks*.
+* ``flow/checks/``: the flow gate and the floorplan rules, run in CI.
+
+Weaknesses
+----------
+
+These weaknesses were found and are not yet removed:
+
+* The ``rtl`` check's pass on the signed-off tile of ``cafff65`` rests in
+  part on random runs (18 of 9,695 compare points), because synthesis drops
+  constant bits of the MAU's stage-E7 registers. On the tile rebuilt on the
+  RTL of ``c979734`` the check pairs every register and proves every point
+  on the routed layout (*MAU stage-E7 registers*, *Tile on the new outline
+  and RTL*).
+* At the top level our power script reads no activity on about 12,000
+  input pins of the top's own cells, although the activity file carries
+  their toggles. Its figure for the top's own cells is therefore low
+  (6.18 mW against 10.66 mW from sign-off's activity). The cause is not
+  found (*Tile full-load power: sign-off against our own script*).
