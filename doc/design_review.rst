@@ -212,7 +212,8 @@ finding stays open until that run passes.
      - moderate
      - Sign-off's power window was the whole bench run. It is now the
        workload's full-load window at both levels, and both give 10.72 mW.
-     - sign-off ``power``, run record *Power figures*
+     - sign-off ``power``, run record *Tile full-load power: sign-off
+       against our own script*
    * - C7
      - The gated tile's rtl check pairs none of the MAU's stage-E7 row bits
        that are fixed for every operand (sum bits [39:32] at one, carry bits
