@@ -324,7 +324,7 @@ signoff-bist: $(SIGNOFF_TOP)
 	$(MAKE) bist-ring bist-ring-bad
 
 signoff-power: $(SIGNOFF_TOP)
-	$(MAKE) power-ratios power-ratios-bad slvt-share slvt-share-bad ir-maps
+	$(MAKE) power-ratios power-ratios-bad slvt-share slvt-share-bad ir-maps ir-maps-bad
 
 signoff-handoff: $(SIGNOFF_TOP)
 	$(MAKE) -k handoff handoff-check handoff-check-bad

@@ -70,8 +70,10 @@ Each of these fails on a bad input, which its ``-bad`` target plants.
   (``flow/power/``): idle and partial-load ratios from gate-level activity
   of the bench's runs, the SLVT share and utilization of each final
   database, and static IR maps of each rail at each level at 1.25 x full
-  load. Figures on the final design are in *Top on the frozen RTL*, and
-  earlier ones and maps in *Power ratios, SLVT share and IR drop*.
+  load. ``make ir-maps-bad`` plants a top VDD drop of 3.5% and a tile
+  report without its VSS drop, and the sum must fail on both. Figures on the
+  final design are in *Top on the frozen RTL*, and earlier ones and maps in
+  *Power ratios, SLVT share and IR drop*.
 * ``make handoff-check`` (``flow/handoff/``): each level's LEF abstract
   against its GDS (size, pins, pin layers) and against the floorplan's pin
   sides and layers, and the top's Liberty view at SS and FF, timed with the

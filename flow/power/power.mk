@@ -26,7 +26,7 @@ endef
 # power_tile_activity FOLDER: the tile scopes of every run in a folder of windowed VCDs
 power_tile_activity = $(foreach run,$(POWER_RUNS),$(foreach tile,$(POWER_TILES),$(run) $(tile) $(1)/$(run)_$(tile).vcd))
 
-.PHONY: power-activity power-reports power-ratios power-ratios-bad slvt-share slvt-share-bad ir-maps
+.PHONY: power-activity power-reports power-ratios power-ratios-bad slvt-share slvt-share-bad ir-maps ir-maps-bad
 
 # ACTIVITY
 # The tile level runs the top's RTL around eight tile netlists, the top level runs both netlists.
@@ -127,3 +127,14 @@ ifneq ($(filter pea_top,$(POWER_LEVELS)),)
 	  --feeds $(POWER_DIR)/ir_top/ir_$$net.loc --blocks $(POWER_DIR)/ir_top/blocks.txt --title "pea_top at 1.25 x full load" || exit 1; done
 endif
 	$(PYTHON_EXE) flow/power/ir_figures.py $(foreach level,$(POWER_LEVELS),$(level)=$(POWER_DIR)/ir_$(subst pea_,,$(level))/ir.txt)
+
+# The sum must fail where the top's VDD drop is planted at 3.5% and the tile's VSS report is cut off.
+ir-maps-bad: ir-maps
+	@mkdir -p $(POWER_DIR)/ir_bad
+	sed -E '0,/^Percentage drop/s/^Percentage drop *: *[0-9.eE+-]+/Percentage drop  : 3.5/' $(POWER_DIR)/ir_top/ir.txt \
+	  > $(POWER_DIR)/ir_bad/top.txt
+	sed -n '0,/^Percentage drop/p' $(POWER_DIR)/ir_tile/ir.txt > $(POWER_DIR)/ir_bad/tile.txt
+	@if $(PYTHON_EXE) flow/power/ir_figures.py pea_tile=$(POWER_DIR)/ir_bad/tile.txt pea_top=$(POWER_DIR)/ir_bad/top.txt \
+	  > $(POWER_DIR)/ir_bad/figures.log 2>&1; then echo "the IR sum passed a planted drop"; exit 1; fi
+	@grep -E '^FAIL pea_tile: no drop for VSS' $(POWER_DIR)/ir_bad/figures.log
+	@grep -E '^FAIL VDD drop' $(POWER_DIR)/ir_bad/figures.log
