@@ -259,6 +259,12 @@ proc balance_branches {estimate {remove 1}} {
           lassign $branch kind name
           set pin [expr {$kind eq "gate" ? "$name/CLK" : [lindex [dict get $members $branch] 0]}]
           set chain [balance_chain $pin]
+          # Without a balance buffer of its own, a late gate's branch loses one of the tree builder's delay buffers
+          # ahead of its gate, where that buffer drives the gate alone.
+          if {![llength $chain] && $kind ne "leaf"} {
+            set gate [branch_of [lindex [dict get $members $branch] 0]]
+            set chain [tree_delay_buffer $gate/CLK]
+          }
           if {[llength $chain] && $chain ni $late} { lappend late $chain }
           continue
         }
@@ -303,4 +309,47 @@ proc balance_branches {estimate {remove 1}} {
   }
   utl::info FLW 70 "$added delay buffers ahead of clock gates, leaves and tiles, $removed taken out"
   return $added
+}
+
+# EXTREME REGISTERS
+# The count latest and earliest registers at SS, each with its clock path back to the root: every driver with its
+# cell, place and arrival, and the wire from it to the next stage.
+proc report_clock_extremes {path count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [expr {1e12 * [dict get $means SS]}]
+  set values {}
+  dict for {pin corners} $pins { lappend values [list [expr {1e12 * [dict get $corners SS]}] $pin] }
+  set values [lsort -real -index 0 $values]
+  set handle [open $path a]
+  foreach {label items} [list latest [lreverse [lrange $values end-[expr {$count - 1}] end]] earliest [lrange $values 0 [expr {$count - 1}]]] {
+    puts $handle "$label registers at SS, register mean [format %.1f $mean] ps"
+    foreach item $items {
+      lassign $item arrival pin
+      puts $handle [format "  %+6.1f ps %s" [expr {$arrival - $mean}] [sta::get_full_name $pin]]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set stage [get_pins [sta::get_full_name $pin]]
+      for {set depth 0} {$depth < 12} {incr depth} {
+        set source [get_pins -of_objects [get_nets -of_objects $stage] -filter "direction == output"]
+        if {$source eq ""} break
+        set cell [get_cells -of_objects $source]
+        set db_source [sta::sta_to_db_pin $source]
+        lassign [lrange [$db_source getAvgXY] 1 2] sx sy
+        set vertex [lindex [$source vertices] 0]
+        set times [::clock_arrival::at_vertex $vertex rise]
+        set time [expr {[dict exists $times clk SS] ? 1e12 * [dict get $times clk SS] : -1}]
+        set fanout [llength [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"]]
+        puts $handle [format "      %-40s %-26s (%6.1f, %6.1f) %6.1f ps, %3d loads, %5.1f um to the next" \
+          [get_full_name $cell] [get_property $cell ref_name] [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}] \
+          $time $fanout [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}]]
+        set x $sx
+        set y $sy
+        set stage [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$stage eq ""} { set stage [lindex [get_pins -of_objects $cell -filter "direction == input"] 0] }
+      }
+    }
+  }
+  close $handle
 }

@@ -20,6 +20,46 @@ estimate_parasitics -global_routing
 read_constraints flow/sdc/$level.func.sdc
 estimate_parasitics -global_routing
 
+# CLOCK BALANCE ON ROUTED WIRES
+# The tree stage balances on the placement estimate, and the global routes moved the mean by 37 ps and the latest
+# registers by up to 100 ps from it (port skew 99.9 ps at SS, 62.8 ps on the estimate). The branches are balanced
+# again here, where a delay buffer can still be taken out. Each pass routes the changed nets again before it
+# measures.
+source flow/scripts/clock_report.tcl
+source flow/pea_top/balance.tcl
+set block [ord::get_db_block]
+set tree [get_cells -filter "ref_name =~ ICG*" *]
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} { lappend tree [get_cells [$inst getName]] }
+}
+set path $build/reports/8_grt_balance.txt
+close [open $path w]
+report_clock_tree $path
+report_clock_extremes $path 12
+unset_dont_touch $tree
+global_route -start_incremental
+# The resizer legalizes each new buffer with the detailed placer, which must be set up in this session first.
+detailed_placement
+balance_branches {
+  global_route -end_incremental -congestion_report_file $::congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -end_incremental -congestion_report_file $congestion
+set tree [get_cells -filter "ref_name =~ ICG*" *]
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+    lappend tree [get_cells [$inst getName]]
+    $inst setPlacementStatus FIRM
+  }
+}
+set_dont_touch $tree
+estimate_parasitics -global_routing
+read_constraints flow/sdc/$level.func.sdc
+estimate_parasitics -global_routing
+report_clock_tree $path
+report_clock_extremes $path 12
+
 # TIMING BEFORE REPAIR
 set path $build/reports/8_grt_before.txt
 tee -file $path {report_worst_slack -max -digits 1}
@@ -27,7 +67,6 @@ tee -file $path -append {report_tns -digits 1}
 tee -file $path -append {report_worst_slack -min -digits 1}
 tee -file $path -append {report_checks -path_delay max -corner SS -group_path_count 40 -endpoint_path_count 1 -format end -digits 1}
 tee -file $path -append {report_checks -path_delay max -corner SS -group_path_count 3 -fields {slew cap fanout} -digits 1}
-source flow/scripts/clock_report.tcl
 report_clock_tree $path
 
 # REPAIR WITH ROUTED WIRES
