@@ -59,6 +59,12 @@ set route_hold_margin 2                ;# after routing, whose extracted hold ag
 set eco_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}  ;# the ECO's swaps for hold buffers, slowest first
 set eco_hold_margin 10                 ;# ps at FF that a swap must leave, for the wires that are routed again
 set eco_setup_margin 5                 ;# ps at SS that the ECO aims for, over the flow's 0.3 ps difference from sign-off
+set eco_hold_floor 5                   ;# ps at FF on the extracted wires, under which a register pin gets a delay cell
+# The ECO's delay cells, least delay first: 8, 10, 12, 17, 21, 30 and 41 ps at FF added to a scan input.
+set eco_hold_buffers {
+  HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
+  HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+}
 # Hold passes: a delay cell and the setup slack, in ps, that it must leave. HB4 in RVT gives the most delay for
 # its area (38 ps at FF) and goes where setup has room. HB1 in SLVT (11 ps at FF) follows for the ports whose
 # windows are narrow across the corners, because its delay rises least from FF to SS (1.7 times, against 2.0 for

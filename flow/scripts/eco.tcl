@@ -15,6 +15,11 @@ proc setup_slack {endpoint} {
   return [expr {[llength $path] ? [get_property $path slack] : 1e9}]
 }
 
+proc hold_slack {endpoint} {
+  set path [find_timing_paths -to $endpoint -path_delay min -corner FF]
+  return [expr {[llength $path] ? [get_property $path slack] : 1e9}]
+}
+
 proc hold_through {inst} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
@@ -29,6 +34,46 @@ proc endpoint_object {path} {
   set name [get_full_name $pin]
   set port [get_ports -quiet $name]
   return [expr {[llength $port] ? $port : $pin}]
+}
+
+# A swap is taken only where the new cell fits in the gap that its row leaves around it. The placer would
+# otherwise move a wider cell out of a packed row, up to 12 um along the south edge, which costs more setup
+# than the swap gains. Fillers are left out of the rows, since they are removed before legalization.
+proc fit_position {inst master} {
+  global row_cells row_ends
+  lassign [$inst getLocation] x y
+  lassign [dict get $row_ends $y] left right
+  foreach other [dict get $row_cells $y] {
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    if {[$box xMax] <= $x} {
+      set left [expr {max($left, [$box xMax])}]
+    } else {
+      set right [expr {min($right, [$box xMin])}]
+    }
+  }
+  set width [$master getWidth]
+  if {$right - $left < $width} { return "" }
+  return [expr {min(max($x, $left), $right - $width)}]
+}
+
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set row_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] getName] in $fill_cells} continue
+  set box [$inst getBBox]
+  if {[$box getDY] <= $row_height} {
+    dict lappend row_cells [$box yMin] $inst
+    continue
+  }
+  foreach y [dict keys $row_ends] {
+    if {$y >= [$box yMin] && $y < [$box yMax]} { dict lappend row_cells $y $inst }
+  }
 }
 
 set snapshot [layout_snapshot]
@@ -51,13 +96,15 @@ foreach endpoint $endpoints {
     }
   }
   # The buffer nearest the endpoint first: it drives the longest wire.
-  foreach inst [lreverse [lsort -unique $holds]] {
+  foreach inst [lreverse $holds] {
     set slack [setup_slack $endpoint]
     if {$slack >= $eco_setup_margin} break
     set original [get_property [get_lib_cells -of_objects [get_cells $inst]] name]
     set best $original
     set best_slack $slack
+    set placed_inst [$block findInst $inst]
     foreach cell $eco_buffers {
+      if {[fit_position $placed_inst [[ord::get_db] findMaster $cell]] eq ""} continue
       replace_cell [get_cells $inst] [lindex [get_lib_cells */$cell] 0]
       set trial [setup_slack $endpoint]
       set hold [hold_through $inst]
@@ -69,10 +116,63 @@ foreach endpoint $endpoints {
     }
     replace_cell [get_cells $inst] [lindex [get_lib_cells */$best] 0]
     if {$best ne $original} {
+      $placed_inst setLocation [fit_position $placed_inst [$placed_inst getMaster]] [lindex [$placed_inst getLocation] 1]
       lappend swapped [list $endpoint_name $inst $original $best [format %.1f $slack] [format %.1f $best_slack] \
         [format %.1f [hold_through $inst]]]
     }
   }
+}
+
+# HOLD
+# The post-route repair meets its hold margin on estimated wires, and extraction can take it back. Where a
+# register's data pin still holds by less than eco_hold_floor at FF on the extracted wires, a delay cell goes
+# in front of that pin alone: the first of eco_hold_buffers (least delay first) that gives eco_hold_margin, else
+# the one that gives most, as long as setup at SS keeps eco_setup_margin. Output ports get none, because a
+# delay there costs setup in a narrow window.
+set delayed {}
+if {[info exists eco_hold_buffers]} {
+  set dbu [$block getDbUnitsPerMicron]
+  unset_dont_use $eco_hold_buffers
+  set shorts [find_timing_paths -path_delay min -corner FF -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_floor]
+  set ends [lmap short $shorts { list [endpoint_object $short] [get_property $short slack] }]
+  utl::info FLW 63 "[llength $ends] endpoints hold by less than $eco_hold_floor ps at FF"
+  foreach end $ends {
+    lassign $end pin slack
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} continue
+    # A delay cell ahead of another pin re-estimates the net it leaves, so the slacks are read again.
+    set slack [hold_slack $pin]
+    if {$slack >= $eco_hold_floor || [setup_slack $pin] < $eco_setup_margin} continue
+    lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] x y
+    set count [llength $delayed]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $eco_hold_buffers 0]] 0] -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    # insert_buffer appends a number to the names given, so the new cell is found as the pin's driver.
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [get_full_name [get_cells -of_objects $driver]]
+    set best ""
+    set best_hold -1e9
+    foreach cell $eco_hold_buffers {
+      replace_cell [get_cells $inst] [lindex [get_lib_cells */$cell] 0]
+      if {[setup_slack $pin] < $eco_setup_margin} break
+      set hold [hold_slack $pin]
+      if {$hold > $best_hold} {
+        set best $cell
+        set best_hold $hold
+      }
+      if {$hold >= $eco_hold_margin} break
+    }
+    if {$best eq ""} {
+      remove_buffers [get_cells $inst]
+      continue
+    }
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$best] 0]
+    lappend delayed [list $name $inst $best [format %.1f $slack] [format %.1f $best_hold] \
+      [format %.1f [setup_slack $pin]]]
+  }
+  set_dont_use $place_dont_use
 }
 
 # SLEW
@@ -95,12 +195,33 @@ set path $build/reports/eco.txt
 set handle [open $path w]
 puts $handle "endpoint cell from to setup_before_ps setup_after_ps hold_through_ps"
 foreach row $swapped { puts $handle [join $row " "] }
+puts $handle ""
+puts $handle "endpoint cell to hold_before_ps hold_after_ps setup_after_ps"
+foreach row $delayed { puts $handle [join $row " "] }
 close $handle
-utl::info FLW 61 "[llength $swapped] hold buffers swapped, listed in $path"
+utl::info FLW 61 "[llength $swapped] hold buffers swapped, [llength $delayed] delay cells added, listed in $path"
 
-if {[llength $swapped] || $slew_buffers} {
+# PLACEMENT AND ROUTING
+# Only new and resized cells may move. The others are locked while the placer legalizes, because a moved cell
+# has its nets routed again, which changes paths that the ECO never judged. Swapped cells were fitted in their
+# rows already and are locked too: the placer would otherwise give one's gap to another cell.
+if {[llength $swapped] || [llength $delayed] || $slew_buffers} {
   remove_fillers
+  set placed [lindex $snapshot 0]
+  set fitted [lmap row $swapped { lindex $row 1 }]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {$name in $fitted ||
+        [dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  utl::info FLW 64 "[llength $locked] cells held in place"
   global_connect
   set drc_report $build/reports/final_drc.rpt
   set violations [reroute_changed $snapshot $drc_report]
