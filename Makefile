@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 4
+THREADS ?= 8
 KIT_DIR := build/kit
 export FLOW_HOME PLATFORM_DIR THREADS KIT_DIR
 export TMPDIR := /tmp
