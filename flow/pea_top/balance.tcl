@@ -353,3 +353,14 @@ proc report_clock_extremes {path count} {
   }
   close $handle
 }
+
+# REPAIR WITH THE GATES FREED
+# The tree's clock gates are held dont_touch from the tree stage on, which bars the slew repair from a buffer ahead
+# of their enables and scan enables (RSZ-3006 stopped the tree stage once the gates stood at their registers). The
+# repair sizes no clock net, so the gates are freed for it and held again after it.
+proc repair_electrical_gates_free {stage} {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} { unset_dont_touch $gates }
+  repair_electrical $stage
+  if {[llength $gates]} { set_dont_touch $gates }
+}

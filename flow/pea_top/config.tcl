@@ -99,6 +99,7 @@ set clock_cluster_diameter 20            ;# um
 set clock_macro_cluster_size 2           ;# tiles and clock gates
 set clock_macro_cluster_diameter 50      ;# um
 set clock_gate_cell ICGx4_ASAP7_75t_R
+set clock_gate_move_min [expr {[info exists ::env(CLOCK_GATE_MOVE_MIN)] ? $::env(CLOCK_GATE_MOVE_MIN) : 10}]  ;# um: a gate further from its registers' centre moves there
 set clock_slew_limit 55                  ;# ps at SS, about 40 at TT
 set clock_split_buffer BUFx12_ASAP7_75t_L
 set clock_leaf_span 40                   ;# um, half perimeter of the registers on one leaf

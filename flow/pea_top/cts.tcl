@@ -38,6 +38,40 @@ set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $gate_master }
 }
+# Global placement pulls a gate toward its enable logic and the clock root, and left some in the channel between
+# the tile rows up to 157 um from their registers. The tree builder then clocked the gate as a sink there and
+# built its branch back across the die, and routing detoured those long wires: their registers came 100 ps or
+# more after the mean at global route. Each gate goes to the centre of the registers it drives (the tree report
+# lists the moves), so that its branch starts beside its registers and the long wire is a trunk the builder sees.
+set gate_moves {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$inst getLocation] x0 y0
+  set distance [microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+  if {$distance > $clock_gate_move_min} {
+    $inst setLocation $x $y
+    lappend gate_moves [format "%s %d registers, moved %.1f um" [$inst getName] [llength $xs] $distance]
+  }
+}
+utl::info FLW 31 "[llength $gate_moves] clock gates moved to the centre of their registers"
+detailed_placement
+# The moved gates' enable nets are longer now, and the gates are held dont_touch from the tree on, so the
+# repair buffers those nets here.
+estimate_parasitics -placement
+repair_electrical 7_cts
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { $inst setPlacementStatus FIRM }
@@ -178,7 +212,7 @@ estimate_parasitics -placement
 # The port budgets count from the mean arrival at the registers, which only exists once the tree is built.
 read_constraints flow/sdc/$level.func.sdc
 estimate_parasitics -placement
-repair_electrical 7_cts
+repair_electrical_gates_free 7_cts
 estimate_parasitics -placement
 set cells_before [llength [get_cells *]]
 
@@ -237,6 +271,8 @@ source flow/scripts/clock_report.tcl
 set path $build/reports/cts.txt
 set handle [open $path w]
 puts $handle "cells before repair $cells_before, after setup repair $cells_setup, hold buffers $hold_buffers"
+puts $handle "clock gates moved to their registers' centre: [llength $gate_moves]"
+foreach move $gate_moves { puts $handle "  $move" }
 puts $handle "hold at FF before repair"
 puts $handle [join $hold_before "\n"]
 

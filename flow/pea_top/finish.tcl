@@ -31,7 +31,7 @@ if {$repair} {
     if {[string match clkbuf_balance* [$inst getName]]} { $inst setPlacementStatus FIRM }
   }
 
-  repair_electrical 10_repair
+  repair_electrical_gates_free 10_repair
   repair_timing -setup -setup_margin $route_setup_margin -verbose
   set cells_setup [llength [get_cells *]]
   set hold_margin $route_hold_margin
@@ -39,7 +39,7 @@ if {$repair} {
   set hold_buffers [expr {[llength [get_cells *]] - $cells_setup}]
   repair_timing -setup -setup_margin $route_setup_margin -verbose
   # Hold buffers can land on long nets, so the slew repair runs again after them.
-  repair_electrical 10_repair
+  repair_electrical_gates_free 10_repair
   detailed_placement
   global_connect
 

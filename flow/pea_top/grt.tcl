@@ -70,7 +70,7 @@ tee -file $path -append {report_checks -path_delay max -corner SS -group_path_co
 report_clock_tree $path
 
 # REPAIR WITH ROUTED WIRES
-repair_electrical 8_grt
+repair_electrical_gates_free 8_grt
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -84,7 +84,7 @@ set hold_buffers [expr {[llength [get_cells *]] - $cells_setup}]
 repair_timing -setup -setup_margin $setup_margin -verbose
 # Hold buffers can land on long nets (a hold buffer drove 14 loads with 389 ps of slew), so the slew repair runs
 # again after them.
-repair_electrical 8_grt
+repair_electrical_gates_free 8_grt
 global_route -start_incremental
 detailed_placement
 tee -file $build/reports/8_grt_overflow.txt -append [list global_route -end_incremental -congestion_report_file $congestion -verbose]
