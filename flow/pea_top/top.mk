@@ -12,7 +12,9 @@ FLOORPLAN_STAGE.pea_top := 5_place
 $(eval $(call level_checks,pea_top))
 
 build/pea_top/1_synth.v: $(TILE_VIEWS)/pea_tile_SS.lib
-build/pea_top/2_floorplan.odb: $(TILE_VIEWS)/pea_tile.lef $(TILE_VIEWS)/pea_tile_SS.lib
+# Every corner's view before the floorplan: the stages time at SS and FF, and the extraction reports at TT too
+# (make signoff once reached the routed top's extraction without the TT view).
+build/pea_top/2_floorplan.odb: $(TILE_VIEWS)/pea_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/pea_tile_$(corner).lib)
 
 # BUMPS
 # The signoff power sources, one point on each M9 strap under each bump, printed as TOML.
