@@ -4,18 +4,18 @@ pea_tile,bench_load_from_ns,444.375
 pea_tile,bench_load_to_ns,804.375
 pea_tile,bench_macs_per_cycle,16
 pea_tile,bench_ops_per_cycle,40
-pea_tile,cell_area_um2,3280.14
+pea_tile,cell_area_um2,3281.36
 pea_tile,core_area_um2,5711.86
 pea_tile,die_area_um2,5878.66
 pea_tile,excepted_endpoints,0
 pea_tile,exceptions,4
-pea_tile,hold_slack_ns,-0.005821
+pea_tile,hold_slack_ns,0.003467
 pea_tile,period_ns,1.25
-pea_tile,power_mw,10.8047
-pea_tile,setup_slack_ns,-0.007828
+pea_tile,power_mw,10.8065
+pea_tile,setup_slack_ns,0.005038
 pea_tile,synth_cells,20550
 pea_tile,timed_endpoints,13491
-pea_tile,wire_length_um,214562
+pea_tile,wire_length_um,214486
 pea_top,bench_cycles,1202
 pea_top,bench_load_from_ns,444.375
 pea_top,bench_load_to_ns,804.375

@@ -81,3 +81,32 @@ routed tile, with no ``[[retimed]]`` entry and no note of random runs (design
 review C7). The two misses are the same endpoints as the flow's own final
 timing, within 0.7 ps.
 
+
+Tile with the hold and fitted-swap ECO
+--------------------------------------
+
+``make signoff`` from a clean checkout of commit ``77a313e`` (8 threads)
+rebuilt the tile with the ECO stage that adds a delay cell ahead of a register
+pin holding by less than ``eco_hold_floor`` (5 ps) at FF on the extracted
+wires, and swaps a hold buffer only where the new cell fits in its row
+(``build/pea_tile/logs/final.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0060] 6 endpoints have less than 5 ps of setup at SS
+   [INFO FLW-0063] 26 endpoints hold by less than 5 ps at FF
+   [INFO FLW-0061] 6 hold buffers swapped, 21 delay cells added, listed in build/pea_tile/reports/eco.txt
+   [INFO FLW-0064] 22509 cells held in place
+
+Its ``signoff run signoff/pea_tile.toml --record`` (``runs/signoff.csv``):
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed
+         fail pending/*: nothing fails under the pending row pea_tile:slack: remove the row
+   SIGNOFF FAIL pea_tile (not signed off): 25 passed; failed: slack
+   figures: setup_slack_ns=0.005038 hold_slack_ns=0.003467 die_area_um2=5878.7 cell_area_um2=3281.4 power_mw=10.806
+
+Every other check passed. Setup is +5.0 ps at SS and hold +3.5 ps at FF
+(-7.8 and -5.8 ps before the ECO). The row ``pea_tile:slack`` is removed;
+the tile has not yet been run through sign-off without it.

@@ -259,3 +259,42 @@ What was not run on this top: the rest of sign-off (DRC, LVS, IR, power),
 flat timing, the scan and BIST tests and the IR maps. The top on the new
 outline has not been built.
 
+
+New outline
+-----------
+
+The top on the 64.8 um tile (die 318.762 x 324.000 um) was built through
+global route twice, both times with 8 threads and not routed further.
+
+First build (tile views of the routed 64.8 um tile of commit ``c979734``):
+the tree stage's estimate read port skew 59.7 ps at SS, but global route read
+119.2 ps (30 registers over the 62.5 ps bar) and 95.7 ps at FF; a balance at
+global route added 6 delay buffers and left 118.9 ps. The latest registers
+hung behind clock gates that global placement had left in the channel between
+the tile rows, up to 157 um from their registers, and their long clock nets
+read 30 to 75% slower routed than on the M5 estimate.
+
+Second build (commit ``380bff0``, tile views from the tile's tree stage, which
+differ from the routed tile's views in the tile's insertion delay): the tree
+stage moves each clock gate to the centre of the registers it drives, and the
+slew repair frees the held gates so that it can buffer their enables
+(``reports/cts.txt``, ``reports/8_grt_balance.txt``):
+
+.. code-block:: text
+
+   clock gates moved to their registers' centre: 20 (15.5 to 138.7 um)
+   tree stage, estimate   SS port skew 94.4 ps, 1 over; FF 81.9 ps, 1 over
+   global route           SS port skew 69.4 ps, 21 over; FF 50.7 ps, 0 over
+   after the GRT balance  SS port skew 64.5 ps, 13 over; FF 48.1 ps, 0 over
+                          (32 delay buffers, 0 taken out)
+   latest at SS: dma1_rsp_rdata[40] +64.5 ps behind clkbuf_2_0_0_u_dma1.g_queue[0].entry_clk,
+                 58.7 um from its next stage
+   worst clock pin slew 150.1 ps at g_pe[4].u_line.u_ram/clk (an SRAM clock)
+
+Port skew at global route fell from 119.2 to 64.5 ps, 2.0 ps over the bar
+and short of the 55 ps aim. The tree estimate reads worse than routing here,
+since one register stands 94 ps late on the estimate. Open: the SRAM clock
+pin slew of 150.1 ps, the late leaf of ``u_dma1.g_queue[0]``, and the whole
+run on the routed tile's views, which ``make signoff`` of commit ``77a313e``
+did not reach (it stopped at the routed top's extraction for want of the
+tile's TT view, since fixed in ``flow/pea_top/top.mk``).
