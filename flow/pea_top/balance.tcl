@@ -106,6 +106,152 @@ proc split_leaves {} {
   utl::info FLW 71 "$split clock leaves split into $count, $moved leaf buffers moved to their registers"
 }
 
+# TREE PINS
+# Arrival of a clock pin in ps, and the input pins of the ungated tree below a net: the tree's buffers and the
+# registers on them, where an SRAM clock or a late gate can be tapped.
+proc arrival_ps {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]}]
+}
+
+proc tree_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $::sram_cells || $master eq "pea_tile" || [string match ICG* $master]} continue
+    lappend pins $iterm
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[tree_pins $output] }
+    }
+  }
+  return $pins
+}
+
+# LATE GATES
+# A clock gate hangs on a leaf of the ungated tree, at the registers' depth, and the tree builder builds the gate's
+# own subtree below it. Where the gate's registers spread over 80 um, that subtree took three levels and 147 ps at
+# SS (u_dma1.g_queue[0]'s 64 registers, 69 ps after the registers' mean at global route), and no buffer ahead of
+# the gate could be taken out, since the gate's driver feeds other cells too. Such a gate is fed instead by a
+# buffer of its own (clkbuf_retap_*) at an earlier pin of the ungated tree: the pin within clock_retap_reach um
+# whose arrival at SS, plus the buffer and about clock_retap_wire_ps a um of wire, comes nearest the gate's
+# clock arrival less the branch's lateness. A gate already fed so has its buffer moved to a new pin.
+# The choice is made for every late gate of a pass before any is fed anew, since a timing query between the edits
+# and the next estimate finds the parasitics out of step (EST-0104). A choice that misses by more than
+# clock_retap_tolerance is not taken.
+proc retap_choice {gate lateness} {
+  global clock_retap_buffer_ps clock_retap_wire_ps clock_retap_reach clock_retap_tolerance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_pin [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+  lassign [lrange [$clock_pin getAvgXY] 1 2] x y
+  set aim [expr {[arrival_ps $gate/CLK SS] - $lateness}]
+  # The gate's present feed is no candidate.
+  set source [[$clock_pin getNet] getFirstOutput]
+  set own ""
+  if {$source ne "NULL" && [string match clkbuf_retap_* [[$source getInst] getName]]} { set own [$source getInst] }
+  set best ""
+  foreach iterm [tree_pins [[$block findBTerm clk] getNet]] {
+    if {$own ne "" && [$iterm getInst] eq $own} continue
+    if {[$iterm getNet] eq [$clock_pin getNet]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] px py
+    set length [expr {double(abs($px - $x) + abs($py - $y)) / $dbu}]
+    if {$length > $clock_retap_reach} continue
+    if {[catch {arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" SS} arrival]} continue
+    set miss [expr {abs($arrival + $clock_retap_buffer_ps + $clock_retap_wire_ps * $length - $aim)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $iterm $px $py $length] }
+  }
+  if {$best eq "" || [lindex $best 0] > $clock_retap_tolerance} {
+    utl::warn FLW 72 [format "%s: no tree pin within %.0f um feeds it %.1f ps earlier within %.0f ps (clock at %.1f ps, best miss %s)" \
+      $gate $clock_retap_reach $lateness $clock_retap_tolerance [expr {$aim + $lateness}] \
+      [expr {$best eq "" ? "none" : [format %.1f [lindex $best 0]]}]]
+    return ""
+  }
+  lassign $best miss iterm px py length
+  utl::info FLW 73 [format "%s fed from %s/%s, %.1f um away, to come %.1f ps earlier (miss %.1f ps by the estimate)" \
+    $gate [[$iterm getInst] getName] [[$iterm getMTerm] getName] $length $lateness $miss]
+  return [list $clock_pin $own [$iterm getNet] $px $py]
+}
+
+proc retap_apply {choice} {
+  global clock_retap_buffer
+  set block [ord::get_db_block]
+  lassign $choice clock_pin own net px py
+  if {$own eq ""} {
+    set count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clkbuf_retap_*]]
+    set own [odb::dbInst_create $block [[ord::get_db] findMaster $clock_retap_buffer] clkbuf_retap_$count]
+    set output [odb::dbNet_create $block clknet_retap_$count]
+    $output setSigType CLOCK
+    $clock_pin disconnect
+    [$own findITerm Y] connect $output
+    $clock_pin connect $output
+  } else {
+    [$own findITerm A] disconnect
+  }
+  [$own findITerm A] connect $net
+  $own setLocation $px $py
+  $own setPlacementStatus PLACED
+}
+
+# LONG FEEDS
+# A leaf copied to a cluster of its registers keeps its parent, and the tree builder's own buffers may stand far
+# from theirs. At global route a copy 137 um from its parent read 244 ps after it, 170 ps more than the tree stage's
+# estimate on M5 had given, and its six registers 140 ps after the mean. Each buffer of the ungated tree whose input
+# wire is longer than clock_feed_reach um is fed instead from the tree pin within that reach whose arrival at SS,
+# plus about clock_retap_wire_ps a um, comes nearest its parent's output and a short wire (clock_feed_wire_ps), so
+# that it keeps its place in the tree. No pin of its own subtree is a candidate. (The same rule applied inside the
+# clock gates' subtrees re-fed 29 more buffers there and raised port skew at global route from 59.0 to 85.1 ps,
+# so it stays with the ungated tree.)
+proc shorten_feeds {} {
+  global clock_feed_reach clock_feed_wire_ps clock_retap_wire_ps clock_retap_tolerance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  ::clock_arrival::measure clk
+  set pins [tree_pins [[$block findBTerm clk] getNet]]
+  set choices {}
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set source [[$iterm getNet] getFirstOutput]
+    if {$source eq "NULL"} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lassign [lrange [$source getAvgXY] 1 2] sx sy
+    set feed [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]
+    if {$feed <= $clock_feed_reach} continue
+    set aim [expr {[arrival_ps "[[$source getInst] getName]/[[$source getMTerm] getName]" SS] + $clock_feed_wire_ps}]
+    set output [[$inst findITerm Y] getNet]
+    set below [expr {$output eq "NULL" ? {} : [tree_pins $output]}]
+    set best ""
+    foreach candidate $pins {
+      if {[$candidate getNet] eq [$iterm getNet] || [$candidate getInst] eq $inst || $candidate in $below} continue
+      lassign [lrange [$candidate getAvgXY] 1 2] px py
+      set length [expr {double(abs($px - $x) + abs($py - $y)) / $dbu}]
+      if {$length > $clock_feed_reach} continue
+      if {[catch {arrival_ps "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]" SS} arrival]} continue
+      set miss [expr {abs($arrival + $clock_retap_wire_ps * $length - $aim)}]
+      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $candidate $length] }
+    }
+    if {$best eq "" || [lindex $best 0] > $clock_retap_tolerance} {
+      utl::warn FLW 74 [format "%s: fed over %.1f um, no tree pin within %.0f um comes within %.0f ps of its parent" \
+        [$inst getName] $feed $clock_feed_reach $clock_retap_tolerance]
+      continue
+    }
+    lassign $best miss candidate length
+    utl::info FLW 75 [format "%s fed over %.1f um, now from %s/%s over %.1f um (miss %.1f ps by the estimate)" \
+      [$inst getName] $feed [[$candidate getInst] getName] [[$candidate getMTerm] getName] $length $miss]
+    lappend choices [list $iterm [$candidate getNet]]
+  }
+  foreach choice $choices {
+    lassign $choice iterm net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::info FLW 76 "[llength $choices] tree buffers fed from nearer pins"
+  return [llength $choices]
+}
+
 proc branch_of {pin} {
   set net [get_nets -of_objects $pin]
   while {1} {
@@ -195,11 +341,14 @@ proc tree_delay_buffer {pin} {
   }
 }
 
-proc balance_branches {estimate {remove 1}} {
+# retap 0 leaves late gates as they are: on global-route parasitics, the resizer stopped with EST-0104 after a gate
+# had been fed anew.
+proc balance_branches {estimate {remove 1} {retap 1}} {
   global balance_bar balance_margin balance_tolerance balance_buffer balance_passes sram_cells
   set tiles [get_pins -of_objects [get_cells -filter "ref_name == pea_tile" *] -filter "name == clk"]
   set added 0
   set removed 0
+  set fed 0
   for {set pass 0} {$pass < $balance_passes} {incr pass} {
     # A branch is the registers of one leaf net, delayed ahead of the leaf's buffer, or the registers that a
     # clock gate drives itself, delayed ahead of the gate.
@@ -220,6 +369,7 @@ proc balance_branches {estimate {remove 1}} {
     lassign [::clock_arrival::measure clk] name pins means
     set early {}
     set late {}
+    set retaps {}
     set members {}
     set ungated_late 0
     foreach corner [dict keys $means] {
@@ -264,6 +414,14 @@ proc balance_branches {estimate {remove 1}} {
           if {![llength $chain] && $kind ne "leaf"} {
             set gate [branch_of [lindex [dict get $members $branch] 0]]
             set chain [tree_delay_buffer $gate/CLK]
+            # With none, the gate is fed from an earlier pin of the tree, by the lateness of its latest branch
+            # after the mean, so that its latest branch comes to about the mean.
+            if {![llength $chain] && $retap} {
+              set lateness [expr {$offset - ($balance_bar - $balance_margin)}]
+              if {![dict exists $retaps $gate] || [dict get $retaps $gate] < $lateness} {
+                dict set retaps $gate $lateness
+              }
+            }
           }
           if {[llength $chain] && $chain ni $late} { lappend late $chain }
           continue
@@ -280,6 +438,20 @@ proc balance_branches {estimate {remove 1}} {
         set offset [expr {1e12 * $arrival + [tile_latency $corner] - $target}]
         if {$offset < -$balance_tolerance && [list [get_full_name $pin]] ni $early} { lappend early [list [get_full_name $pin]] }
       }
+    }
+    # Late gates without a buffer to take out are fed anew, alone in their pass.
+    set choices {}
+    dict for {gate lateness} $retaps {
+      if {$lateness <= $balance_tolerance} continue
+      set choice [retap_choice $gate $lateness]
+      if {$choice ne ""} { lappend choices $choice }
+    }
+    if {[llength $choices]} {
+      foreach choice $choices { retap_apply $choice }
+      incr fed [llength $choices]
+      detailed_placement
+      eval $estimate
+      continue
     }
     if {$remove && $ungated_late} {
       set leaf [lindex [dict keys [dict filter $branches value {leaf *}]] 0]
@@ -307,7 +479,7 @@ proc balance_branches {estimate {remove 1}} {
     detailed_placement
     eval $estimate
   }
-  utl::info FLW 70 "$added delay buffers ahead of clock gates, leaves and tiles, $removed taken out"
+  utl::info FLW 70 "$added delay buffers ahead of clock gates, leaves and tiles, $removed taken out, $fed gates fed anew"
   return $added
 }
 

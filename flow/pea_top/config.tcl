@@ -112,6 +112,14 @@ set sram_clock_wire_ps 1.0               ;# ps per um from the buffer to the SRA
 set sram_clock_reach 80                  ;# um, longest wire from a buffer to its SRAM
 set sram_clock_tolerance 25              ;# ps at SS, of an SRAM clock from its target
 
+# A late clock gate's feed from an earlier pin of the ungated tree
+set clock_retap_buffer BUFx12_ASAP7_75t_L
+set clock_retap_buffer_ps 25             ;# at SS, into a gate's clock pin and a short wire
+set clock_retap_wire_ps 1.0              ;# ps per um from the buffer to the gate
+set clock_retap_reach 60                 ;# um, longest wire from a tree pin to the buffer
+set clock_retap_tolerance 15             ;# ps at SS, of the estimate from the aim
+set clock_feed_reach 50                  ;# um, longest input wire of a buffer of the ungated tree
+set clock_feed_wire_ps 10                ;# ps at SS, of a short wire from a parent to its buffer
 # Branch balance
 set balance_bar 62.5                     ;# ps, 5% of the period: the port registers' bar around their mean
 set balance_margin 27.5                 ;# ps, so the tree stage leaves each branch within 45 ps of the mean
@@ -128,6 +136,8 @@ set eco_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}  ;# the
 set eco_hold_margin 10                      ;# ps at FF that a swap must leave, for the wires that are routed again
 set eco_setup_margin 8                 ;# ps at SS that the ECO aims for, 5 ps at sign-off and the flow's difference from it
 set eco_slew_margin 10                  ;# % of the slew limit kept by the ECO's last slew repair
+set eco_slew_limit 320                  ;# ps, the kit's Liberty default_max_transition
+set eco_slew_buffer BUFx6f_ASAP7_75t_R  ;# halfway along a detoured net
 # Hold passes as in the tile: HB4 in RVT where setup keeps 40 ps, then HB1 in SLVT.
 set hold_passes {
   {HB4xp67_ASAP7_75t_R 40}

@@ -93,6 +93,10 @@ estimate_parasitics -placement
 source flow/pea_top/balance.tcl
 split_leaves
 estimate_parasitics -placement
+if {[shorten_feeds]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 balance_branches {estimate_parasitics -placement}
 
 # SRAM CLOCKS ON THE REGISTER TREE
@@ -101,27 +105,6 @@ balance_branches {estimate_parasitics -placement}
 # 1 ps for each um of wire, comes nearest sram_clock_offset from the registers' mean. A later SRAM clock adds to
 # the hold of every SRAM input and takes from the read path, and one more than about 120 ps early breaks the
 # hold of the read data (design review S6).
-proc arrival_ps {pin_name corner} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]}]
-}
-
-proc tree_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$master in $::sram_cells || $master eq "pea_tile" || [string match ICG* $master]} continue
-    lappend pins $iterm
-    if {[string match BUF* $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend pins {*}[tree_pins $output] }
-    }
-  }
-  return $pins
-}
-
 lassign [::clock_arrival::measure clk] name pins means
 set target [expr {1e12 * [dict get $means SS] + $sram_clock_offset}]
 set taps {}

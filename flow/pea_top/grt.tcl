@@ -44,7 +44,7 @@ balance_branches {
   global_route -end_incremental -congestion_report_file $::congestion
   estimate_parasitics -global_routing
   global_route -start_incremental
-}
+} 1 0
 global_route -end_incremental -congestion_report_file $congestion
 set tree [get_cells -filter "ref_name =~ ICG*" *]
 foreach inst [$block getInsts] {
