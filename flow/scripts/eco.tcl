@@ -186,6 +186,50 @@ if {[info exists eco_slew_margin]} {
   set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
   if {[llength $gates]} { unset_dont_touch $gates }
   repair_design -slew_margin $eco_slew_margin -verbose
+  # repair_design buffers a net by its Steiner estimate, so a net that routing detoured far past it keeps its
+  # slew (dma1_rsp_rdata[25]'s register: 200 um routed against 78 um estimated, 336 ps at SS). Each data pin
+  # still over the slew limit less eco_slew_margin on the extracted wires gets a buffer halfway between its
+  # driver and its loads over the limit, and the two new nets are routed afresh. The kit's limit is Liberty's
+  # default_max_transition (eco_slew_limit), which a tighter limit on the design brings down for the search.
+  set_max_transition [expr {$eco_slew_limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $eco_slew_limit [current_design]
+  set handle [open $build/reports/eco_slew_over.txt w]
+  puts $handle $text
+  close $handle
+  set over {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict lappend over [$net getName] $pin
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set long_count 0
+  dict for {net pins} $over {
+    set source [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {![llength $source]} continue
+    lassign [lrange [[sta::sta_to_db_pin $source] getAvgXY] 1 2] sx sy
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {($sx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
+    set y [expr {($sy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$eco_slew_buffer] 0] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_slew_$long_count -net_name eco_slew_net_$long_count
+    utl::info FLW 65 [format "%s: buffer at (%.1f, %.1f) for %d loads over the limit less the margin" $net $x $y \
+      [llength $pins]]
+    incr long_count
+  }
+  utl::info FLW 66 "$long_count long routed nets buffered halfway"
   if {[llength $gates]} { set_dont_touch $gates }
   set slew_buffers [expr {[llength [get_cells *]] - $cells}]
   utl::info FLW 62 "slew repair added $slew_buffers cells"
