@@ -82,6 +82,7 @@ set place_density 0.5
 # The wirelength grew sevenfold within 150 iterations, and two runs ended in GPL-0305 (invalid step length). It
 # stops at an overflow of 0.3, and detailed placement legalizes from there.
 set gpl_modes {-timing_driven -overflow 0.3}
+set hold_port_buffers 1
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2}
 
 # SCAN CHAINS

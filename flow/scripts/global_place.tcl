@@ -21,7 +21,32 @@ global_connect
 # GLOBAL PLACEMENT
 # Timing- and routability-driven, unless the level's gpl_modes names fewer.
 if {![info exists gpl_modes]} { set gpl_modes {-timing_driven -routability_driven} }
+# A level that sets hold_port_buffers keeps each port buffer beside its pin through global placement. At the top the
+# placer drew link_in_data[285]'s buffer 290 um from its pin and from the tile pin that the pin faces 12 um away,
+# and placement then missed setup by 364 ps on that path. Detailed placement legalizes the held buffers.
+set held {}
+if {[info exists hold_port_buffers] && $hold_port_buffers} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+      set master [$inst getMaster]
+      set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+      set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  utl::info FLW 77 "[llength $held] port buffers held beside their pins through global placement"
+}
 global_placement {*}$gpl_modes -density $place_density
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_connect
 estimate_parasitics -placement
 
