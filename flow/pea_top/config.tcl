@@ -100,6 +100,7 @@ set clock_cluster_diameter 20            ;# um
 set clock_macro_cluster_size 2           ;# tiles and clock gates
 set clock_macro_cluster_diameter 50      ;# um
 set clock_gate_cell ICGx4_ASAP7_75t_R
+set clock_port_reach 30                  ;# um, furthest a clock's root buffer may stand from its port
 set clock_gate_move_min [expr {[info exists ::env(CLOCK_GATE_MOVE_MIN)] ? $::env(CLOCK_GATE_MOVE_MIN) : 10}]  ;# um: a gate further from its registers' centre moves there
 set clock_slew_limit 55                  ;# ps at SS, about 40 at TT
 set clock_split_buffer BUFx12_ASAP7_75t_L

@@ -86,6 +86,29 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 detailed_placement
+
+# CLOCK PORT BUFFERS
+# The tree builder puts a clock's root buffer at the centre of its sinks: clk_ring's stood 138 um from its port, and
+# at global route the port's pin read 375 ps of slew and the root buffer's input 551 ps, against the 320 ps limit,
+# the wire being driven by the outside driver. A root buffer further than clock_port_reach um from its port gets a
+# buffer of its own beside the port, which drives that wire.
+foreach port {clk clk_ring} {
+  set bterm [$block findBTerm $port]
+  set sinks [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $sinks] != 1} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set px [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set py [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  lassign [lrange [[lindex $sinks 0] getAvgXY] 1 2] sx sy
+  set reach [microns [expr {abs($sx - $px) + abs($sy - $py)}]]
+  if {$reach <= $clock_port_reach} continue
+  set sink [lindex $sinks 0]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]" \
+    -location [list [microns $px] [microns $py]] -buffer_name clkbuf_port_$port -net_name clknet_port_$port
+  utl::info FLW 78 [format "%s: root buffer %.1f um from the port, a buffer put beside the port" $port $reach]
+}
+detailed_placement
 set ::clock_tree_built 1
 read_constraints flow/sdc/$level.func.sdc
 estimate_parasitics -placement
