@@ -228,3 +228,39 @@ finding stays open until that run passes.
      - ``signoff run --only rtl`` on the synthesized tile (2,998 of 2,998
        registers proved, no random runs), run record *MAU stage-E7
        registers*
+   * - C8
+     - The tile was 1.34 tall to 1 wide, because the plan held its width at
+       66 um for the memory strip's pitch.
+     - minor
+     - The tile is 64.8 x 90.72 um (1.40), the top's die 318.762 x
+       324.000 um with pin channels of 5.02 um. The tile on that outline
+       signs off (setup +5.0 ps, hold +3.5 ps), and the top routes globally
+       on it without overflow.
+     - ``make signoff`` of commit ``0f33d4c`` (tile SIGNOFF PASS), ``make
+       pea_top-grt``; run records *Tile outline at 1.4 to 1* and *Top
+       closure, partial run*
+   * - C9
+     - Global placement drew the top's port buffers away from their pins:
+       ``link_in_data[285]``'s buffer stood 290 um from its pin and from the
+       tile pin 12 um beyond it, and placement missed setup by 363.7 ps on
+       the routed tile's views.
+     - serious
+     - The placement stage holds each port buffer beside its pin through
+       global placement (``hold_port_buffers``), and detailed placement
+       legalizes it. Placement then missed setup by 14.1 ps.
+     - top ``reports/5_place.txt``; run record *Top closure, partial run*,
+       section *On the routed tile's views*
+   * - C10
+     - On the routed tile's views the top's clock gates hang at the
+       registers' depth of the ungated tree, and the tree builder's subtree
+       below a gate zig-zags (46 to 78 um between levels), so a gate's
+       registers came 67 to 75 ps after the mean at global route; a clock
+       root buffer stood 130 um from its port (``clk_ring``, 551 ps at the
+       buffer's input).
+     - serious
+     - Open. A late gate is fed from an earlier tree pin at the tree stage,
+       a long feed of the ungated tree from a nearer pin, and a clock root
+       far from its port gets a buffer beside the port; port skew at global
+       route was 59.0 ps on one placement and 67.5 ps on the next. The
+       gates' own subtrees are to be built by the flow.
+     - sign-off ``clocks``; top ``reports/8_grt_balance.txt``

@@ -329,13 +329,45 @@ this table.
      - 0
      - 3,280.1 cells, 57.9%
      - 22,509 placed
+   * - make signoff of ``0f33d4c``, clean checkout
+     - tile
+     - to GDS, sign-off (SIGNOFF PASS); stopped at the top's tree stage
+     - +5.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 3,281.4 cells
+     - 20,550 synthesized
+   * - top_closure (routed tile's views, ``104a0c3``)
+     - top
+     - global route, after repair (port skew 59.0 ps at SS)
+     - -389.8
+     - -834.8
+     - -20.2
+     - 0
+     - not run
+     - 74,583 with macros
+     - --
+   * - top_closure (port buffers held, ``ebee9b7``)
+     - top
+     - detailed placement; global route before repair (port skew 67.5 ps)
+     - -14.1; -162.9
+     - -14.1; -1,560.3
+     - not run; -37.7
+     - 0
+     - not run
+     - 73,941 with macros
+     - --
 
 Present databases
 -----------------
 
-``pea_tile`` gives SIGNOFF PASS on the RTL of the first freeze (commit
-``cafff65``, ``signoff run signoff/pea_tile.toml --record``, figures in
-``runs/signoff.csv`` and *Idle clock gating*). ``pea_top`` was rebuilt from
+``pea_tile`` gives SIGNOFF PASS on the 64.8 um outline and the RTL of the
+second freeze in ``make signoff`` from a clean checkout of commit
+``0f33d4c`` (figures in ``runs/signoff.csv``, *Top closure, partial run*,
+section *On the routed tile's views*); it first did on the RTL of the first
+freeze (commit ``cafff65``). ``pea_top`` was rebuilt from
 synthesis on the frozen RTL and the signed-off tile's views, routed to 0
 violations and taken to GDS (commit ``f1edcee``, *Top on the frozen RTL*).
 Its sign-off run fails on slew (data and clock pins), which stands in
@@ -346,7 +378,9 @@ The tile outline has since changed from 67.0 x 89.91 um (1.34 tall to 1
 wide) to 64.8 x 90.72 um (1.40), and the top's die to 318.762 x 324.000 um
 (*Tile outline at 1.4 to 1*). The tile was built again to GDS on that
 outline and on the RTL of commit ``c979734`` (*Tile on the new outline and
-RTL*). The top has not been built on the new outline. The closure flow for
+RTL*). The top on the new outline and the routed tile's views has been
+built through global route only (*Top closure, partial run*, section *On
+the routed tile's views*). The closure flow for
 the top (slew margins by stage, leaves split by place, a second balance
 rule, the halved M7 grid, wider repair margins) was tried on the first
 pass's floorplan to GDS (*Top closure, partial run*). The top's routed
@@ -370,9 +404,11 @@ open item (``tb/pending`` is not used).
 * The tile's IR share at 1.25 x full load is over its 0.625% (0.68% VDD,
   0.67% VSS). A scratch grid with the top's M7 pitch halved gave 0.60% and
   0.62%, for the next top build.
-* The tile rebuilt on the 1.4 to 1 outline misses setup on ``line_wdata``
-  by 7.8 ps and hold on one scan input by 5.8 ps at sign-off. The top has
-  not been built on that outline.
+* The top on the 1.4 to 1 outline and the routed tile's views reached
+  global route only: port skew 59.0 and 67.5 ps at SS in two builds (bar
+  62.5 ps, aim 55 ps), decided by the clock gates' subtrees, and setup at
+  global route -162.9 ps before repair on the clock gates' enables
+  (*Top closure, partial run*, section *On the routed tile's views*).
 * The closure flow for the top was taken to GDS on the first pass's
   floorplan and through sign-off's electrical, clocks and slack checks (not
   recorded): 1 data pin over the slew limit (102 before), setup +6.1 ps,

@@ -298,3 +298,127 @@ pin slew of 150.1 ps, the late leaf of ``u_dma1.g_queue[0]``, and the whole
 run on the routed tile's views, which ``make signoff`` of commit ``77a313e``
 did not reach (it stopped at the routed top's extraction for want of the
 tile's TT view, since fixed in ``flow/pea_top/top.mk``).
+
+
+On the routed tile's views
+--------------------------
+
+``make signoff`` from a clean checkout of commit ``0f33d4c`` (8 threads)
+rebuilt the tile to GDS and signed it off: ``SIGNOFF PASS pea_tile: 26
+passed``, with the same figures as the run of commit ``77a313e`` (setup
++5.0 ps at SS, hold +3.5 ps at FF, 10.806 mW, die 5,878.7 um2; the
+recorded ``runs/signoff.csv`` came out unchanged). The tile's scan shift on
+its final netlist passed, and its cut-chain run failed as it must. The tile
+took 97 minutes from the empty build to its views. The run was then stopped
+at the top's tree stage by a kill meant for another run of ours, so the top
+of that commit was not finished. The top runs below took the tile's final
+database and views from that run, in folders of their own, at 6 or 8
+threads.
+
+Tree stage and global route (commit ``104a0c3``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the routed tile's views the tree stage of commit ``0f33d4c`` read port
+skew 64.6 ps at SS (28 registers over the 62.5 ps bar, latest
+``u_bist.element[2]``) on its estimate. The balance can only delay early
+branches or take out a buffer ahead of a late one; four gates' branches
+were late with no buffer ahead of them to take out, because their feed
+(a leaf of the ungated tree) drives other cells too. Such a gate now gets a
+buffer of its own at the tree pin whose arrival brings its latest branch to
+about the mean (4 gates at the tree stage: ``u_bist.u_sequence_gate``,
+``u_dma0.u_try_gate``, ``u_dma1.u_try_gate``, ``u_dma1.u_spare_gate``, each
+by 53 to 63 ps, estimated within 8 ps). The first global route of that tree
+showed a leaf copy 137 um from its parent (``clkbuf_split_9``, 244 ps after
+its parent, six ``u_bist`` registers 140.4 ps after the mean). Each buffer
+of the ungated tree fed over more than 50 um is now fed from a nearer tree
+pin of the same arrival, where one lies within 50 um and 15 ps (3 of 20
+such buffers; the rest have none).
+
+.. code-block:: text
+
+   port skew, ps (registers over 62.5 ps)     SS            FF
+   tree stage, 0f33d4c's flow (estimate)      64.6 (28)     44.5 (0)
+   tree stage, 104a0c3 (estimate)             45.1 (0)      50.0 (0)
+   global route, before its balance           75.2 (11)     60.9 (0)
+   global route, after its balance            59.0 (0)      57.4 (0)
+   worst register clock pin slew at SS        under 60 ps at the tree stage
+
+The latest registers after global route are ``u_dma1.queue_data`` behind
+``u_dma1.g_queue[1]``'s gate, whose subtree (built by the tree builder) has
+a 52 to 72 um wire between its second and third levels. The same feed rule
+applied inside the gates' subtrees re-fed 29 more buffers and raised port
+skew after the global-route balance to 85.1 ps (``u_dma1.g_queue[2]``'s
+subtree, 98 ps between two of its levels), so it is not used. Feeding a
+gate anew inside the global-route stage stopped the resizer with
+``[ERROR EST-0104] inconsistent parasitics state`` on its next edit, so the
+global-route balance does not do it. Port skew is under the bar at global
+route but above the 55 ps aim, and it has not yet been measured routed.
+
+Port buffers at placement (commit ``bf2851c``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same build missed setup from the placement on: -363.7 ps at
+``5_place`` (TNS -3,218.6 ps), -430.7 ps at global route before repair and
+-389.8 ps after it, all on ``link_in_data[285]`` into ``u_tile_0``. Its pin
+faces the tile's pin 12 um away, but global placement had drawn the port's
+buffer to (159.8, 41.0) um, and the repair's wire buffers then ran across
+the die and back (eight buffers, 1,240 ps from the port to the tile). The
+placement stage now holds each port buffer beside its pin through global
+placement (969 buffers) and lets detailed placement legalize them:
+
+.. code-block:: text
+
+   5_place       WNS -363.7 ps, TNS -3,218.6 ps   (commit 104a0c3)
+   5_place       WNS  -14.1 ps, TNS    -14.1 ps   (commit bf2851c, u_ring.g_sync[33] d)
+
+The global route of that build also showed ``clk_ring``'s port at 375 ps
+of slew and its root buffer's input at 551 ps: the tree builder put the root
+buffer 138 um from the port, at the centre of the ring's registers, and the
+outside driver drove that wire.
+
+Second build on the routed tile's views (commit ``ebee9b7``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was placed again with the port buffers held, and its tree stage
+added a buffer beside ``clk_ring``'s port (``clk_ring: root buffer 130.4 um
+from the port``). With the new placement the tree differs: 29 leaves split
+into 68, 5 long feeds of the ungated tree re-fed (for example
+``clkbuf_split_5``, 146.2 um, now 3.5 um), one late gate fed anew
+(``u_dma0.u_try_gate``, 46.8 ps), and ``u_dma0.u_spare_gate`` left late,
+since no tree pin within 60 um came within 15 ps of its aim (best miss
+40 ps).
+
+.. code-block:: text
+
+   port skew, ps (registers over 62.5 ps)     SS            FF
+   tree stage (estimate)                      64.4 (13)     39.2 (0)
+   global route, before its balance           73.6 (51)     51.5 (0)
+   global route, after its balance            67.5 (17)     48.5 (0)
+   setup at the tree stage                    +1.2 ps; hold +7.7 ps
+   setup at global route, before repair       -162.9 ps (TNS -1,560.3 ps)
+
+The latest registers after the balance are ``u_dma0.spare_*`` behind
+``u_dma0.u_spare_gate``: from the gate at (316.0, 186.4) um the tree
+builder's subtree runs 66.2 um to its first buffer, 58.2 um to its second
+and 46.2 um back to the leaf, 142 ps from the gate to the registers. The
+worst setup paths at global route end at the clock gates' enables
+(``u_dma1.u_spare_gate`` ENA, -162.9 ps), whose nets grew when the gates
+moved to their registers. Both builds show that the gates' subtrees, which
+the tree builder makes, decide the port skew now. Next, in this order:
+
+* build each gate's subtree in the flow: its registers clustered by place,
+  each cluster driven by a leaf buffer fed straight from the gate, and the
+  gate at the centre of the leaf buffers;
+* take a late gate's feed where it brings the branch nearer the mean even
+  when it misses the aim by more than 15 ps (``u_dma0.u_spare_gate``);
+* repair the gates' enable nets at the tree stage once the gates have
+  moved (setup -162.9 ps at global route);
+* then route, finish and sign off the top, and run the clean ``make
+  signoff``.
+
+What was not run this time: the top's detailed route, post-route repair, ECO
+(with the new halfway buffers for detoured nets), extraction and sign-off,
+flat timing, the scan, BIST and power checks on the top, and the IR maps.
+A detailed route of the first build (commit ``104a0c3``'s flow, with the
+setup miss on ``link_in_data[285]`` built in) was still in its passes
+(15,725 violations at 50% of the first pass) when this record was written.
