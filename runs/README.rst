@@ -351,10 +351,10 @@ this table.
      - --
    * - top_closure (port buffers held, ``ebee9b7``)
      - top
-     - detailed placement; global route before repair (port skew 67.5 ps)
-     - -14.1; -162.9
-     - -14.1; -1,560.3
-     - not run; -37.7
+     - detailed placement; global route after repair (port skew 67.5 ps)
+     - -14.1; -64.6
+     - -14.1; -452.0
+     - not run; -1.4
      - 0
      - not run
      - 73,941 with macros

@@ -396,8 +396,14 @@ since no tree pin within 60 um came within 15 ps of its aim (best miss
    global route, after its balance            67.5 (17)     48.5 (0)
    setup at the tree stage                    +1.2 ps; hold +7.7 ps
    setup at global route, before repair       -162.9 ps (TNS -1,560.3 ps)
+   setup at global route, after repair        -64.6 ps (TNS -452.0 ps); hold -1.4 ps
+   data pins over the slew limit after repair 19, worst 509.4 ps (wire9570/A)
 
-The latest registers after the balance are ``u_dma0.spare_*`` behind
+``clk_ring``'s port and root buffer are no longer among the pins over the
+slew limit at global route. The global router needed 13 extra iterations to
+clear its overflow, and the 19 data pins left over the limit lie on nets
+that it detoured. The latest registers after the balance are
+``u_dma0.spare_*`` behind
 ``u_dma0.u_spare_gate``: from the gate at (316.0, 186.4) um the tree
 builder's subtree runs 66.2 um to its first buffer, 58.2 um to its second
 and 46.2 um back to the leaf, 142 ps from the gate to the registers. The
