@@ -106,6 +106,134 @@ proc split_leaves {} {
   utl::info FLW 71 "$split clock leaves split into $count, $moved leaf buffers moved to their registers"
 }
 
+# GATE SUBTREES
+# The tree builder's subtree below a clock gate took three levels and up to 191 ps at SS where the gate's registers
+# spread over 100 um (u_dma0.u_spare_gate's 77 registers), its levels zig-zagging 46 to 78 um between each other,
+# while a gate of 16 registers took 76 ps: the gates' branches then lay from 57 ps before to 84 ps after the
+# registers' mean on the tree stage's estimate. A gate whose registers fall into clock_gate_min_clusters clusters
+# or more has that subtree rebuilt in two levels of the same depth everywhere: its registers are grouped by place
+# into clusters of at most clock_gate_leaf_size registers and clock_gate_span um (half perimeter), each driven from
+# its centre by a leaf buffer; the leaves are grouped by place into groups of at most clock_gate_trunk_size leaves
+# and clock_gate_trunk_span um, each driven from its centre by a trunk buffer, and the gate, which stays at the
+# centre of its registers, drives the trunks. A smaller gate keeps the tree builder's subtree.
+proc gate_clusters {points span size} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($width + $height <= $span && [llength $points] <= $size) || [llength $points] < 2} { return [list $points] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [gate_clusters [lrange $sorted 0 $half-1] $span $size] [gate_clusters [lrange $sorted $half end] $span $size]]
+}
+
+# The buffers, dummy loads and nets below a net down to its sinks, as {cells nets sinks}; an inverter that drives
+# a net makes it "".
+proc gate_cone {net} {
+  set buffers {}
+  set nets {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    # The tree builder hangs inverters with no load on its nets as dummy loads (clkload*); they go with the subtree.
+    if {[string match *INV* $master]} {
+      if {[[$inst findITerm Y] getNet] ne "NULL" && ![string match clkload* [$inst getName]]} { return "" }
+      lappend buffers $inst
+      continue
+    }
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend buffers $inst
+      if {$output eq "NULL"} continue
+      lappend nets $output
+      set below [gate_cone $output]
+      if {$below eq ""} { return "" }
+      lassign $below b n s
+      lappend buffers {*}$b
+      lappend nets {*}$n
+      lappend sinks {*}$s
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $nets $sinks]
+}
+
+proc rebuild_gate_subtrees {} {
+  global clock_gate_span clock_gate_leaf_size clock_gate_min_clusters clock_gate_trunk_buffer clock_gate_leaf_buffer
+  global clock_gate_trunk_span clock_gate_trunk_size
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk_master [[ord::get_db] findMaster $clock_gate_trunk_buffer]
+  set leaf_master [[ord::get_db] findMaster $clock_gate_leaf_buffer]
+  set rebuilt 0
+  set trunks 0
+  set leaves 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set cone [gate_cone $gclk]
+    if {$cone eq ""} {
+      utl::warn FLW 80 "[$gate getName]: an inverter below the gate, its subtree is kept"
+      continue
+    }
+    lassign $cone buffers nets sinks
+    set points {}
+    foreach iterm $sinks {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend points [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {![llength $points]} continue
+    set clusters [gate_clusters $points $clock_gate_span $clock_gate_leaf_size]
+    if {[llength $clusters] < $clock_gate_min_clusters} continue
+    foreach iterm $sinks { $iterm disconnect }
+    foreach inst $buffers { odb::dbInst_destroy $inst }
+    foreach net $nets { odb::dbNet_destroy $net }
+    # The leaves are grouped by place in turn, each group under a trunk buffer at its centre: one trunk for all of a
+    # gate's leaves ran 45 um star wires to ten leaves, which global routing made 110 ps long at SS.
+    set leaf_points {}
+    foreach cluster $clusters {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / [llength $cluster]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $cluster { lindex $point 2 }]] / [llength $cluster]}]
+      lappend leaf_points [list $cluster $x $y]
+    }
+    set groups [gate_clusters $leaf_points $clock_gate_trunk_span $clock_gate_trunk_size]
+    foreach group $groups {
+      set tx [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+      set ty [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
+      set trunk [odb::dbInst_create $block $trunk_master clkbuf_gate_trunk_$trunks]
+      set trunk_net [odb::dbNet_create $block clknet_gate_trunk_$trunks]
+      $trunk_net setSigType CLOCK
+      [$trunk findITerm A] connect $gclk
+      [$trunk findITerm Y] connect $trunk_net
+      $trunk setLocation [expr {round($tx * $dbu)}] [expr {round($ty * $dbu)}]
+      $trunk setPlacementStatus PLACED
+      incr trunks
+      foreach point $group {
+        lassign $point cluster x y
+        set leaf [odb::dbInst_create $block $leaf_master clkbuf_gate_leaf_$leaves]
+        set net [odb::dbNet_create $block clknet_gate_leaf_$leaves]
+        $net setSigType CLOCK
+        [$leaf findITerm A] connect $trunk_net
+        [$leaf findITerm Y] connect $net
+        foreach register $cluster { [lindex $register 0] connect $net }
+        $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $leaf setPlacementStatus PLACED
+        incr leaves
+      }
+    }
+    utl::info FLW 81 [format "%s: %d registers, the tree builder's %d cells replaced by %d trunks and %d leaves" \
+      [$gate getName] [llength $sinks] [llength $buffers] [llength $groups] [llength $clusters]]
+    incr rebuilt
+  }
+  utl::info FLW 82 "$rebuilt clock gates' subtrees rebuilt, $trunks trunk and $leaves leaf buffers"
+  return $rebuilt
+}
+
 # TREE PINS
 # Arrival of a clock pin in ps, and the input pins of the ungated tree below a net: the tree's buffers and the
 # registers on them, where an SRAM clock or a late gate can be tapped.
@@ -140,7 +268,7 @@ proc tree_pins {net} {
 # clock arrival less the branch's lateness. A gate already fed so has its buffer moved to a new pin.
 # The choice is made for every late gate of a pass before any is fed anew, since a timing query between the edits
 # and the next estimate finds the parasitics out of step (EST-0104). A choice that misses by more than
-# clock_retap_tolerance is not taken.
+# clock_retap_tolerance and by more than half the lateness is not taken.
 proc retap_choice {gate lateness} {
   global clock_retap_buffer_ps clock_retap_wire_ps clock_retap_reach clock_retap_tolerance
   set block [ord::get_db_block]
@@ -163,7 +291,9 @@ proc retap_choice {gate lateness} {
     set miss [expr {abs($arrival + $clock_retap_buffer_ps + $clock_retap_wire_ps * $length - $aim)}]
     if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $iterm $px $py $length] }
   }
-  if {$best eq "" || [lindex $best 0] > $clock_retap_tolerance} {
+  # A choice that misses by more than clock_retap_tolerance is still taken where it takes off at least half of the
+  # lateness: a branch left early gets delay buffers in the next pass, a late one none.
+  if {$best eq "" || [lindex $best 0] > max($clock_retap_tolerance, $lateness / 2.0)} {
     utl::warn FLW 72 [format "%s: no tree pin within %.0f um feeds it %.1f ps earlier within %.0f ps (clock at %.1f ps, best miss %s)" \
       $gate $clock_retap_reach $lateness $clock_retap_tolerance [expr {$aim + $lateness}] \
       [expr {$best eq "" ? "none" : [format %.1f [lindex $best 0]]}]]

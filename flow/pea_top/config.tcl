@@ -114,6 +114,14 @@ set sram_clock_wire_ps 1.0               ;# ps per um from the buffer to the SRA
 set sram_clock_reach 80                  ;# um, longest wire from a buffer to its SRAM
 set sram_clock_tolerance 25              ;# ps at SS, of an SRAM clock from its target
 
+# Clock gates' subtrees, rebuilt in two levels (trunks and leaves) where the registers need this many clusters
+set clock_gate_min_clusters 3
+set clock_gate_span 30                   ;# um, half perimeter of the registers on one leaf
+set clock_gate_leaf_size 12              ;# registers on one leaf
+set clock_gate_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_gate_trunk_span 50             ;# um, half perimeter of the leaves under one trunk buffer
+set clock_gate_trunk_size 4              ;# leaves under one trunk buffer
+set clock_gate_leaf_buffer BUFx12_ASAP7_75t_L
 # A late clock gate's feed from an earlier pin of the ungated tree
 set clock_retap_buffer BUFx12_ASAP7_75t_L
 set clock_retap_buffer_ps 25             ;# at SS, into a gate's clock pin and a short wire

@@ -86,6 +86,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 detailed_placement
+source flow/pea_top/balance.tcl
+if {[rebuild_gate_subtrees]} { detailed_placement }
 
 # CLOCK PORT BUFFERS
 # The tree builder puts a clock's root buffer at the centre of its sinks: clk_ring's stood 138 um from its port, and
@@ -113,7 +115,6 @@ set ::clock_tree_built 1
 read_constraints flow/sdc/$level.func.sdc
 estimate_parasitics -placement
 
-source flow/pea_top/balance.tcl
 split_leaves
 estimate_parasitics -placement
 if {[shorten_feeds]} {
