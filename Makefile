@@ -135,12 +135,15 @@ build/pea_tile/views/pea_tile_%.lib: build/pea_tile/$(TILE_VIEW_SOURCE).odb $(TI
 build/pea_tile/views/pea_tile.lef: build/pea_tile/views/pea_tile_SS.lib
 
 build/pea_tile/views/pea_tile.gds: build/pea_tile/final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 build/pea_tile/views/pea_tile.v: build/pea_tile/final.v
+	@mkdir -p $(@D)
 	cp $< $@
 
 build/pea_tile/views/pea_tile_%.spef: build/pea_tile/final_%.spef
+	@mkdir -p $(@D)
 	cp $< $@
 
 # FLOW GATE

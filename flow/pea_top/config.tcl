@@ -111,8 +111,9 @@ set sram_clock_offset [expr {[info exists ::env(SRAM_CLOCK_OFFSET)] ? $::env(SRA
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_clock_buffer_ps 35              ;# at SS, into the SRAM's 25 fF clock pin
 set sram_clock_wire_ps 1.0               ;# ps per um from the buffer to the SRAM
-set sram_clock_reach 80                  ;# um, longest wire from a buffer to its SRAM
+set sram_clock_reach 80                  ;# um, longest wire from a buffer to its SRAM or to its relay
 set sram_clock_tolerance 25              ;# ps at SS, of an SRAM clock from its target
+set sram_clock_delay_passes 4            ;# passes that add a delay buffer ahead of an early SRAM clock
 
 # Clock gates' subtrees, rebuilt in two levels (trunks and leaves) where the registers need this many clusters
 set clock_gate_min_clusters 3

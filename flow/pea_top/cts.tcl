@@ -137,28 +137,60 @@ foreach iterm [tree_pins $clock_net] {
     [arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" SS]]
 }
 
-# The tap that brings an SRAM clock nearest the aim, by the estimate, as {miss pin point}.
+# The tap that brings an SRAM clock nearest the aim, by the estimate, as {miss pin point relay}. Where no tree pin
+# within sram_clock_reach um comes within sram_clock_tolerance of the aim (g_pe[7]'s line memory came 91 ps after
+# the mean from the nearest pins, 80 um away), a pin up to twice as far serves through a relay buffer beside the
+# SRAM: the SRAM's buffer at the tap drives the long wire to the relay's input, and the relay the SRAM's clock pin.
+# (A relay put halfway was moved up to 50 um by legalization where the midpoint fell on a tile, and left 118 um of
+# wire to the SRAM, 242 ps of slew on the estimate.)
 proc choose_tap {iterm aim} {
-  global taps sram_clock_reach sram_clock_buffer_ps sram_clock_wire_ps
+  global taps sram_clock_reach sram_clock_buffer_ps sram_clock_wire_ps sram_clock_tolerance
   lassign [lrange [$iterm getAvgXY] 1 2] x y
-  set best ""
-  foreach tap $taps {
-    lassign $tap pin point arrival
-    set length [microns [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]]
-    if {$length > $sram_clock_reach} continue
-    set miss [expr {abs($arrival + $sram_clock_buffer_ps + $sram_clock_wire_ps * $length - $aim)}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $pin $point] }
+  set best {}
+  foreach relay {0 1} {
+    foreach tap $taps {
+      lassign $tap pin point arrival
+      set length [microns [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]]
+      if {$length > (1 + $relay) * $sram_clock_reach} continue
+      set miss [expr {abs($arrival + (1 + $relay) * $sram_clock_buffer_ps + $sram_clock_wire_ps * $length - $aim)}]
+      if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $pin $point $relay] }
+    }
+    if {[llength $best] && [lindex $best 0] <= $sram_clock_tolerance} break
   }
-  if {$best eq ""} { error "no tree pin within $sram_clock_reach um of [[$iterm getInst] getName]" }
+  if {![llength $best]} { error "no tree pin within [expr {2 * $sram_clock_reach}] um of [[$iterm getInst] getName]" }
   return $best
 }
 
-proc tap_buffer {buffer tap} {
-  lassign $tap miss pin point
+# Puts an SRAM's buffer at its tap, with a relay buffer at the SRAM's clock pin where the tap asks for one.
+proc tap_buffer {buffer tap sram} {
+  global block sram_buffer_master
+  lassign $tap miss pin point relay
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [$pin getNet]
   $buffer setLocation {*}$point
   $buffer setPlacementStatus PLACED
+  set sram_net [$sram getNet]
+  set name [$buffer getName]_relay
+  set relay_inst [$block findInst $name]
+  if {$relay && $relay_inst eq "NULL"} {
+    set relay_inst [odb::dbInst_create $block $sram_buffer_master $name]
+    set relay_net [odb::dbNet_create $block ${name}_net]
+    $relay_net setSigType CLOCK
+    [$buffer findITerm Y] disconnect
+    [$buffer findITerm Y] connect $relay_net
+    [$relay_inst findITerm A] connect $relay_net
+    [$relay_inst findITerm Y] connect $sram_net
+  } elseif {!$relay && $relay_inst ne "NULL"} {
+    set relay_net [[$relay_inst findITerm A] getNet]
+    odb::dbInst_destroy $relay_inst
+    odb::dbNet_destroy $relay_net
+    [$buffer findITerm Y] connect $sram_net
+    return
+  }
+  if {$relay} {
+    $relay_inst setLocation {*}[lrange [$sram getAvgXY] 1 2]
+    $relay_inst setPlacementStatus PLACED
+  }
 }
 
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -167,11 +199,11 @@ set aims {}
 set count 0
 foreach iterm $sram_clock_pins {
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$count]
-  tap_buffer $buffer [choose_tap $iterm $target]
   set sram_net [odb::dbNet_create $block sram_clock_$count]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   $iterm connect $sram_net
+  tap_buffer $buffer [choose_tap $iterm $target] $iterm
   lappend sram_buffers $buffer
   lappend aims $target
   incr count
@@ -190,7 +222,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set error [expr {[arrival_ps [[$iterm getInst] getName]/clk SS] - $target}]
     if {abs($error) > $sram_clock_tolerance} {
       set aim [expr {$aim - $error}]
-      tap_buffer $buffer [choose_tap $iterm $aim]
+      tap_buffer $buffer [choose_tap $iterm $aim] $iterm
       incr moved
     }
     lappend next $aim
@@ -200,6 +232,34 @@ for {set pass 0} {$pass < 3} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# An SRAM clock still early by more than sram_clock_tolerance, where no tree pin nearby is later (g_pe[4]'s banks
+# came 108 and 120 ps before the mean from pins at the root's delay buffers), gets delay buffers ahead of its
+# buffer, one a pass.
+set delays 0
+for {set pass 0} {$pass < $sram_clock_delay_passes} {incr pass} {
+  ::clock_arrival::measure clk
+  set early {}
+  foreach iterm $sram_clock_pins buffer $sram_buffers {
+    set error [expr {[arrival_ps [[$iterm getInst] getName]/clk SS] - $target}]
+    if {$error < -$sram_clock_tolerance} { lappend early $buffer }
+  }
+  if {![llength $early]} break
+  foreach buffer $early {
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name sram_clock_buffer_delay_$delays -net_name sram_clock_delay_$delays
+    incr delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set late {}
+::clock_arrival::measure clk
+foreach iterm $sram_clock_pins {
+  set error [expr {[arrival_ps [[$iterm getInst] getName]/clk SS] - $target}]
+  if {abs($error) > $sram_clock_tolerance} { lappend late [format "%s %+.1f ps" [[$iterm getInst] getName] $error] }
+}
+utl::info FLW 83 "SRAM clocks: [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] sram_clock_buffer_*_relay]] relays, $delays delay buffers; off the target by more than $sram_clock_tolerance ps: [expr {[llength $late] ? [join $late {, }] : {none}}]"
 global_connect
 detailed_placement
 estimate_parasitics -placement
