@@ -77,6 +77,20 @@ foreach inst [$block getInsts] {
 }
 
 set snapshot [layout_snapshot]
+# The resizer legalizes each cell that insert_buffer adds with the detailed placer, which must be set up in this
+# session first: on the top's global-route database, with its macros, insert_buffer stopped with signal 8 in the
+# placer's macro check (dpl::Opendp::pointOffMacro) without it. Every cell is locked for that set-up, so none moves,
+# and the fillers are taken out first, since the new cells need their gaps; they are put back at the end.
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -start_incremental
 set swapped {}
 set misses [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin]
@@ -278,6 +292,8 @@ if {[llength $swapped] || [llength $delayed] || $slew_buffers} {
   check_placement -verbose
 } else {
   global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
 }
 
 # LAYOUT AND NETLIST
