@@ -7,7 +7,7 @@ concrete failing case; the plan was fixed and the specification carries the
 fix. A second reading of the plan against the requirements added S1 to S5,
 and the first top clock tree run added S6. The review of the first full
 pass (both levels routed and run through sign-off) added C1 to C7 and moved
-the tile's outline (R12).
+the tile's outline (R12); the closure's runs added C8 to C11.
 The last column names the bench run or flow run that covers the finding; a
 finding stays open until that run passes.
 
@@ -258,9 +258,24 @@ finding stays open until that run passes.
        root buffer stood 130 um from its port (``clk_ring``, 551 ps at the
        buffer's input).
      - serious
-     - Open. A late gate is fed from an earlier tree pin at the tree stage,
-       a long feed of the ungated tree from a nearer pin, and a clock root
-       far from its port gets a buffer beside the port; port skew at global
-       route was 59.0 ps on one placement and 67.5 ps on the next. The
-       gates' own subtrees are to be built by the flow.
+     - A late gate is fed from an earlier tree pin at the tree stage, a
+       long feed of the ungated tree from a nearer pin, and a clock root far
+       from its port gets a buffer beside the port. A gate whose registers
+       fall into three clusters or more has its subtree rebuilt by the flow
+       as trunks and leaves by place (19 of 22 gates). Port skew at global
+       route before its balance fell from 73.6 to 54.2 ps at SS on the same
+       placement. Open until measured at sign-off.
      - sign-off ``clocks``; top ``reports/8_grt_balance.txt``
+   * - C11
+     - With the gates' subtrees rebuilt, the tree pins near some memories
+       were all late or all early: the SRAM clocks read from 120.5 ps before
+       to 91.4 ps after the registers' mean at SS against an aim of 40 ps
+       before it, and the line memories' write data missed setup by 30.7 ps
+       at global route.
+     - serious
+     - An SRAM that no tree pin within 80 um serves within 25 ps of its aim
+       is fed from a pin up to 160 um away through a relay buffer beside the
+       SRAM, and one still early gets delay buffers. The SRAM clocks read
+       from 66.2 ps before to 21.6 ps after the mean on the tree stage's
+       estimate. Open until measured at sign-off.
+     - top ``reports/cts.txt``; sign-off ``slack``

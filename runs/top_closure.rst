@@ -428,3 +428,65 @@ flat timing, the scan, BIST and power checks on the top, and the IR maps.
 A detailed route of the first build (commit ``104a0c3``'s flow, with the
 setup miss on ``link_in_data[285]`` built in) was still in its passes
 (15,725 violations at 50% of the first pass) when this record was written.
+
+The clock gates' subtrees built by the flow (commits ``3f07715``, ``24765e8``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These builds took the placement of commit ``ebee9b7`` (stages up to
+``6_scan``, which the later commits do not change) and ran the tree stage and
+global route again, at 6 threads. Measured on commit ``ebee9b7``'s tree
+stage, the gates' branches lay from 53 ps before to 66 ps after the
+registers' mean at SS, and the tree builder's subtree below a gate took from
+70 ps (``u_bist.u_sequence_gate``, 12 registers) to 191 ps
+(``u_dma0.u_spare_gate``, 77 registers) from the gate's clock pin to its
+registers. The tree builder had put the gates' clock pins from 441 to 629
+ps at SS, earlier for a longer subtree, but not by the whole of it.
+
+A gate whose registers fall into three clusters or more (30 um half
+perimeter, 12 registers) now has the tree builder's subtree taken out and
+built again in two levels: a leaf buffer at the centre of each cluster, and
+the leaves grouped in fours within 50 um, each group driven by a trunk
+buffer at its centre. 19 of the 22 gates are rebuilt (72 trunks, 177
+leaves); the three smallest keep theirs. A first version drove all of a
+gate's leaves from one trunk beside the gate: at global route its star
+wires (45 um to each of ten leaves) took 110 ps from the trunk's output to a
+leaf's, and port skew read 77.4 ps at SS before the balance. A late gate is
+now also fed anew where the best pin takes off at least half its lateness,
+even past the 15 ps tolerance.
+
+.. code-block:: text
+
+   port skew at SS, ps (registers over 62.5 ps)   tree stage   global route*
+   commit ebee9b7 (tree builder's subtrees)       64.4 (13)    73.6 (51)
+   one trunk a gate                               58.9 (0)     77.4 (60)
+   trunks for groups of four leaves (3f07715)     45.6 (0)     54.2 (0)
+   with the SRAM relays (24765e8)                 44.8 (0)     see below
+   * before the global-route balance
+
+   commit 3f07715 at global route: setup before repair -62.7 ps (TNS -1,468.1),
+   after repair -30.7 ps (TNS -1,559.2), hold +7.7 ps; 17 data pins over the
+   slew limit (worst 371.5 ps at _20036_/C1 on net8779, a BUFx2 driving 16
+   loads over 84 um that global routing detoured)
+
+The setup paths at global route before repair no longer start at the gates'
+enables first (``u_dma1.u_spare_gate`` ENA -61.8 ps, against -162.9 ps in
+commit ``ebee9b7``'s build): the rebuilt subtrees are shorter, so the gates'
+clocks come later. After repair the worst paths end at the line memories'
+write data (``g_pe[1].u_line.u_ram/wd_in[170]``, -30.7 ps). Their clocks were
+the cause: with the gates' subtrees rebuilt, the SRAM clocks read from 120.5
+ps before to 91.4 ps after the registers' mean at SS, against the aim of 40
+ps before it. The nearest tree pins of ``g_pe[7]``'s memories were all late
+(80 um away), and those of ``g_pe[4]``'s banks all early (the root's delay
+buffers). An SRAM whose aim no pin within 80 um meets within 25 ps is now fed
+from a pin up to 160 um away through a relay buffer beside the SRAM, and one
+still early gets delay buffers ahead of its buffer. A relay put halfway
+between the tap and the SRAM was moved by legalization where the midpoint
+fell on a tile and read 242.4 ps of slew at the SRAM's clock pin
+(``g_pe[0].u_bank1``); beside the SRAM it reads at most 147.8 ps.
+
+.. code-block:: text
+
+   SRAM clocks from the registers' mean, tree stage     SS               FF
+   commit 3f07715                                       -120.5 to +91.4  -48.1 to +87.1
+   relays halfway                                       -63.0 to -9.2    -15.9 to +19.8
+   relays beside the SRAM (24765e8, 3 relays, 3 delays) -66.2 to +21.6   -28.1 to +39.5
