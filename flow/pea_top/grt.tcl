@@ -88,6 +88,21 @@ repair_electrical_gates_free 8_grt
 global_route -start_incremental
 detailed_placement
 tee -file $build/reports/8_grt_overflow.txt -append [list global_route -end_incremental -congestion_report_file $congestion -verbose]
+estimate_parasitics -global_routing
+
+# DETOURED NETS
+# A data pin still over 90% of the slew limit on the global routes sits on a net that they detoured past the
+# repair's Steiner estimate (23 pins, worst 433.0 ps, after the repair above); it gets a buffer halfway between its
+# driver and its loads, and the new nets are routed.
+source flow/pea_top/detours.tcl
+set detour_gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+if {[llength $detour_gates]} { unset_dont_touch $detour_gates }
+global_route -start_incremental
+if {[buffer_detours $eco_slew_limit $eco_slew_margin $eco_slew_buffer grt_detour $build/reports/8_grt_detours.txt]} {
+  detailed_placement
+}
+tee -file $build/reports/8_grt_overflow.txt -append [list global_route -end_incremental -congestion_report_file $congestion -verbose]
+if {[llength $detour_gates]} { set_dont_touch $detour_gates }
 global_connect
 check_placement -verbose
 estimate_parasitics -global_routing
