@@ -490,3 +490,38 @@ fell on a tile and read 242.4 ps of slew at the SRAM's clock pin
    commit 3f07715                                       -120.5 to +91.4  -48.1 to +87.1
    relays halfway                                       -63.0 to -9.2    -15.9 to +19.8
    relays beside the SRAM (24765e8, 3 relays, 3 delays) -66.2 to +21.6   -28.1 to +39.5
+
+Full build on the routed tile's views (``make signoff``, commit ``d3c764e``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in a clean clone (8 threads). The clone's tile stages
+were built first, at commit ``73bcfa9``; the clone was then brought to commit
+``24765e8`` and ``make signoff`` run, which rebuilt the top from synthesis
+and found the tile up to date (no tile input differs between the two
+commits). While the top was routing, the ECO stage's set-up of the detailed
+placer (commit ``d3c764e``) was brought into the clone before the top's
+``final`` stage ran; it also changes the tile's ECO script, whose tile stage
+in this run is that of ``73bcfa9``. The tile gave ``SIGNOFF PASS pea_tile: 26
+passed`` with the figures of the earlier runs (setup +5.0 ps at SS, hold
++3.5 ps at FF, 10.806 mW). The top, by the flow's own reports:
+
+.. code-block:: text
+
+   stage          port skew SS (over)  TT     FF     setup WNS / TNS (ps)   hold   pins over slew
+   7_cts          44.8 (0)             --     39.3*  -0.9                   +7.5   --
+   8_grt before   57.5 (0)             --     --     -152.8 / -4,576.0      -10.8  --
+   8_grt          56.7 (0)             --     45.6   -112.9 / -918.3        +6.3   23 (433.0 ps)
+   9_route        65.2 (36)            53.2   48.1   -107.5 / -1,210.5      +1.3   28 (427.0 ps)
+   10_repair      62.9 (8)             51.8   47.0   -11.3 / -11.3          +6.8   4 (340.5 ps)
+   final          62.9 (8)             51.8   47.0   -11.3 / -11.3          +6.8   0 (worst 282.4 ps)
+   * FF at 7_cts from the tree report's second corner
+
+The detailed route took 1 h 45 min to 0 violations. The ECO stage buffered
+19 detoured nets halfway and held 22,828 cells in place. The setup miss left
+is one path, ``rst_n`` into ``u_bist.u_fail_gate``'s enable (-11.3 ps): its
+input budget leaves 550 ps, and the gate's clock comes before the
+registers' by the depth of its rebuilt subtree. The latest registers at
+sign-off are behind ``u_dma1.g_queue[1]`` to ``[3]``'s gates (+42 to +65 ps
+on the routed database), the earliest behind ``u_flagcol.u_flag_gate``
+(-51 to -65 ps): whole gates' branches, which the tree stage placed within
+45 ps on its estimate.
