@@ -326,8 +326,11 @@ signoff-flat: $(SIGNOFF_TOP)
 signoff-bist: $(SIGNOFF_TOP)
 	$(MAKE) bist-ring bist-ring-bad
 
+# The planted-fault runs and the IR maps read the workload's activity that power-ratios writes, so they follow it:
+# run beside it under make -j, they found no activity yet.
 signoff-power: $(SIGNOFF_TOP)
-	$(MAKE) power-ratios power-ratios-bad slvt-share slvt-share-bad ir-maps ir-maps-bad
+	$(MAKE) power-ratios slvt-share slvt-share-bad
+	$(MAKE) power-ratios-bad ir-maps ir-maps-bad
 
 signoff-handoff: $(SIGNOFF_TOP)
 	$(MAKE) -k handoff handoff-check handoff-check-bad

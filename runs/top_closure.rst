@@ -508,13 +508,12 @@ passed`` with the figures of the earlier runs (setup +5.0 ps at SS, hold
 .. code-block:: text
 
    stage          port skew SS (over)  TT     FF     setup WNS / TNS (ps)   hold   pins over slew
-   7_cts          44.8 (0)             --     39.3*  -0.9                   +7.5   --
+   7_cts          44.8 (0)             --     39.7   -0.9 / -0.9             +7.5   --
    8_grt before   57.5 (0)             --     --     -152.8 / -4,576.0      -10.8  --
    8_grt          56.7 (0)             --     45.6   -112.9 / -918.3        +6.3   23 (433.0 ps)
    9_route        65.2 (36)            53.2   48.1   -107.5 / -1,210.5      +1.3   28 (427.0 ps)
    10_repair      62.9 (8)             51.8   47.0   -11.3 / -11.3          +6.8   4 (340.5 ps)
    final          62.9 (8)             51.8   47.0   -11.3 / -11.3          +6.8   0 (worst 282.4 ps)
-   * FF at 7_cts from the tree report's second corner
 
 The detailed route took 1 h 45 min to 0 violations. The ECO stage buffered
 19 detoured nets halfway and held 22,828 cells in place. The setup miss left

@@ -46,6 +46,9 @@ balance_branches {
   global_route -start_incremental
 } 1 0
 global_route -end_incremental -congestion_report_file $congestion
+# The balance's new buffers get their supply pins before the tree is held: global_connect skips a cell marked
+# dont_touch (ODB-0383), and four of them reached sign-off with VDD and VSS on no net (grid and ir checks).
+global_connect
 set tree [get_cells -filter "ref_name =~ ICG*" *]
 foreach inst [$block getInsts] {
   if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
