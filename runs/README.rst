@@ -359,33 +359,53 @@ this table.
      - not run
      - 73,941 with macros
      - --
+   * - top_closure (gates' subtrees rebuilt, ``3f07715``)
+     - top
+     - tree stage; global route after repair (port skew 45.6; 54.2 ps)
+     - -1.0; -30.7
+     - -1.0; -1,559.2
+     - +6.8; +7.7
+     - 0
+     - not run
+     - 74,552 with macros
+     - --
+   * - make signoff of ``d3c764e`` (top; tile as ``0f33d4c``)
+     - top
+     - final, sign-off (SIGNOFF FAIL: grid, ir, slack, clocks port skew 62.9 ps)
+     - -6.5
+     - -6.5
+     - +6.8
+     - 0
+     - 0
+     - 103,278.9 die, 72.6%
+     - 23,385 placed
+   * - top_closure (detoured nets buffered at global route, ``da0901d``)
+     - top
+     - global route after repair, on ``d3c764e``'s tree stage
+     - -32.9
+     - -805.4
+     - +6.3
+     - 0
+     - not run
+     - 74,514 with macros
+     - --
 
 Present databases
 -----------------
 
-``pea_tile`` gives SIGNOFF PASS on the 64.8 um outline and the RTL of the
-second freeze in ``make signoff`` from a clean checkout of commit
-``0f33d4c`` (figures in ``runs/signoff.csv``, *Top closure, partial run*,
-section *On the routed tile's views*); it first did on the RTL of the first
-freeze (commit ``cafff65``). ``pea_top`` was rebuilt from
-synthesis on the frozen RTL and the signed-off tile's views, routed to 0
-violations and taken to GDS (commit ``f1edcee``, *Top on the frozen RTL*).
-Its sign-off run fails on slew (data and clock pins), which stands in
-``signoff/pending``. The top has not yet been built again on the RTL of the
-second freeze (see `RTL freeze`_).
-
-The tile outline has since changed from 67.0 x 89.91 um (1.34 tall to 1
-wide) to 64.8 x 90.72 um (1.40), and the top's die to 318.762 x 324.000 um
-(*Tile outline at 1.4 to 1*). The tile was built again to GDS on that
-outline and on the RTL of commit ``c979734`` (*Tile on the new outline and
-RTL*). The top on the new outline and the routed tile's views has been
-built through global route only (*Top closure, partial run*, section *On
-the routed tile's views*). The closure flow for
-the top (slew margins by stage, leaves split by place, a second balance
-rule, the halved M7 grid, wider repair margins) was tried on the first
-pass's floorplan to GDS (*Top closure, partial run*). The top's routed
-layout, picture and sign-off figures given for the hand-off are those of
-commit ``f1edcee``.
+The present databases of both levels are those of ``make signoff`` of
+commit ``d3c764e`` in a clean clone (*Top closure, partial run*, section
+*Full build on the routed tile's views*): ``pea_tile`` on the 64.8 um
+outline and the RTL of the second freeze gives SIGNOFF PASS (figures in
+``runs/signoff.csv``, the same as in the run of ``0f33d4c``), and
+``pea_top``, rebuilt from synthesis on the routed tile's views with the
+clock gates' subtrees and SRAM clock relays built by the flow, is routed to 0
+violations and taken to GDS; its sign-off fails on grid, ir, slack and port
+skew, which stand in ``signoff/pending``. The tile outline is 64.8 x 90.72
+um (1.40) and the top's die 318.762 x 324.000 um (*Tile outline at 1.4 to
+1*). Commits after ``d3c764e`` (global-route buffering of detoured nets,
+supply connection of the balance buffers, the power checks' order) are
+judged at global route or not yet built.
 
 Open items
 ----------
@@ -393,30 +413,21 @@ Open items
 Open items stand in ``signoff/pending`` with their figures. The bench has no
 open item (``tb/pending`` is not used).
 
-* The top's sign-off fails on slew: 102 data pins at SS up to 0.50 ns on
-  nets that the post-route repair left with long wires, and 23 register
-  clock pins at TT up to 104.8 ps on leaves at the east edge. A slew repair
-  in the ECO stage is written (``eco_slew_margin``) but was not carried to a
-  finished layout.
-* Flat timing across the hierarchy misses hold in shift mode at SS by
-  4.0 ps on two paths inside the top (this project's extraction, while
-  sign-off's passes them).
+* Top port skew 62.9 ps at SS against the 62.5 ps bar (8 registers over),
+  whole gates' branches moved apart by routing (``make signoff`` of commit
+  ``d3c764e``, *Top closure, partial run*, section *Full build on the routed
+  tile's views*).
+* Top setup -6.5 ps at SS on ``rst_n`` into ``u_bist.u_fail_gate``'s enable.
+* Four clock balance buffers with their supplies on no net (grid), so
+  sign-off's IR check could not run; fixed in the flow (commit ``bd5b054``),
+  not yet rebuilt.
+* Flat timing misses setup at SS by 12.4 ps (switch path between tiles);
+  hold passes in all four runs.
 * The tile's IR share at 1.25 x full load is over its 0.625% (0.68% VDD,
-  0.67% VSS). A scratch grid with the top's M7 pitch halved gave 0.60% and
-  0.62%, for the next top build.
-* The top on the 1.4 to 1 outline and the routed tile's views reached
-  global route only: port skew 59.0 and 67.5 ps at SS in two builds (bar
-  62.5 ps, aim 55 ps), decided by the clock gates' subtrees, and setup at
-  global route -162.9 ps before repair on the clock gates' enables
-  (*Top closure, partial run*, section *On the routed tile's views*).
-* The closure flow for the top was taken to GDS on the first pass's
-  floorplan and through sign-off's electrical, clocks and slack checks (not
-  recorded): 1 data pin over the slew limit (102 before), setup +6.1 ps,
-  hold -0.1 ps, but 15 register clock pins over 60 ps at TT (worst
-  110.6 ps) and port skew of 93.8 ps at SS, which the first pass met
-  (*Top closure, partial run*).
-* The top's Liberty view misses the flat top by more than 8 ps at 1,005
-  port checks at SS and 90 at FF (*Hand-off views of the final databases*).
+  0.67% VSS on the first pass); the IR maps did not run in the last
+  ``make signoff``, nor did the power ratios' planted-fault run.
+* The hand-off timing check stopped on different budget reference
+  registers in the view and the flat top.
 
 Weaknesses of the checks that are not pending rows are listed in
 *Houilles-PEA own checks*, section *Weaknesses*. What each run did not run

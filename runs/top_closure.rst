@@ -524,3 +524,73 @@ sign-off are behind ``u_dma1.g_queue[1]`` to ``[3]``'s gates (+42 to +65 ps
 on the routed database), the earliest behind ``u_flagcol.u_flag_gate``
 (-51 to -65 ps): whole gates' branches, which the tree stage placed within
 45 ps on its estimate.
+
+Sign-off of that build. ``signoff run signoff/pea_top.toml --record`` (in
+``make signoff``) ended ``SIGNOFF FAIL pea_top (not signed off): 23 passed;
+failed: grid, ir, slack, clocks, electrical``. Its failing items:
+
+.. code-block:: text
+
+   grid        pins: 8 supply pins are on no net of their kind (global_connect ties cells that were
+               added late): clkbuf_balance_013442/VDD, clkbuf_balance_013442/VSS, ... and 3 more
+   ir          run: the current of clkbuf_balance_013442, clkbuf_balance_113443,
+               clkbuf_balance_213444 and 1 more cannot be counted, since their supply pins are on no supply net
+   slack       setup/func/SS: -0.006493 ns (at least 0), rst_n to u_bist.u_fail_gate.u_icg/ENA;
+               1 of 10875 endpoints miss, by 0.006493 ns in all
+   clocks      port_skew/func/SS/clk: 0.06289 ns (at most 0.0625), u_dma1.queue_data[141]$_DFF_P_/CLK
+               at 0.6962, mean 0.6333; 8 of 903 port registers over
+   clocks      pending/slew/*: nothing fails under the pending row pea_top:clocks:slew/*: remove the row
+   electrical  pending/*: nothing fails under the pending row pea_top:electrical: remove the row
+
+Hold is +6.8 ps at FF, the router and DRC report 0 violations, LVS, routing,
+corners and parasitics pass, the die is 103,278.9 um2 (goal at most
+106,000), and the top draws 222.9 mW in the workload's window (209.0 mW of
+it in the tiles and memories). The two classes that the first full pass
+failed on are closed: no pin of the top is over the slew limit (worst 282.4
+ps at SS by the flow's extraction, 88% of the limit) and no register clock
+pin is over 60 ps at TT; their pending rows are removed.
+
+The four balance buffers were added by the global-route stage's balance and
+then held ``dont_touch`` with the tree before ``global_connect`` ran, which
+skips such cells (``[WARNING ODB-0383] clkbuf_balance_013442 is marked do
+not touch and will be skipped in global connections`` in ``8_grt.log``). The
+stage now connects them before it holds the tree (commit ``bd5b054``); this
+is not yet rebuilt.
+
+The project's checks in the same ``make signoff``: the top's scan shift on
+its final netlist passed and its cut-chain run failed as it must; BIST
+through the ring on the final netlists passed clean and reported its
+injected fault (``g_pe[5].u_bank1`` word 90 bit 17 stuck at 0, fail bits
+``010000``); flat timing passed hold in all four runs and setup in three,
+and missed setup at SS in the functional mode by 12.4 ps (tile to tile
+through the switch; -6.5 ps tile to top, -6.3 ps inside the top, TNS
+-25.2 ps; the views model passes); the SLVT shares are 11.3% (tile) and
+8.5% (top) against 35%. ``power-ratios-bad``, ``ir-maps`` and
+``ir-maps-bad`` did not run: ``make -j`` started them beside
+``power-ratios`` before it had written the workload's activity (``FAIL
+missing input build/power/tile/workload_u_tile_0.vcd``); ``make signoff``
+now runs them after it (commit ``bd5b054``). The hand-off views were
+written and both LEF checks passed (``handoff lef pea_tile: PASS (0 faults,
+1334 pins)``, ``handoff lef pea_top: PASS (0 faults, 975 pins)``), but the
+timing comparison stopped: ``FAIL the view counts clk budgets from
+array_ready$_DFF_P_/CLK, the flat top from bist_done$_SDFFE_PN0P_/CLK`` at
+SS (``dma1_rsp_rdata[31]`` against ``[25]`` at FF), and its planted-fault
+run ``top_view_arc`` then failed without naming the fault.
+
+Global route with the detoured nets buffered (commit ``da0901d``). On the
+same tree stage (the placement and tree of this build), a global-route stage
+that buffers each data pin still over 90% of the slew limit on the global
+routes halfway between its driver and its loads buffered 6 nets and left 0
+pins over the limit (worst 276.0 ps), with setup -32.9 ps (TNS -805.4 ps)
+and hold +6.3 ps after repair, against 23 pins (433.0 ps) and -112.9 ps
+(TNS -918.3 ps) in this build. Tried first on a fresh global route of this
+build's ``8_grt`` database, the same step took 29 pins over the limit (worst
+465.7 ps) to 0 (294.3 ps). It is not yet carried to a routed top.
+
+Next: the port skew, whose latest and earliest registers are whole gates'
+branches (``u_dma1.g_queue[1]`` to ``[3]`` at +42 to +65 ps, ``u_flagcol``
+at -51 to -65 ps on the routed wires): a gate's feed can be chosen again at
+global route only if the resizer's parasitics stay in step (EST-0104), or
+the routed layout needs a clock ECO stage that moves those gates' feeds and
+routes the changed nets; and the ``rst_n`` enable path. Then a clean
+``make signoff`` of one commit.
