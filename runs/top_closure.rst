@@ -565,11 +565,13 @@ injected fault (``g_pe[5].u_bank1`` word 90 bit 17 stuck at 0, fail bits
 and missed setup at SS in the functional mode by 12.4 ps (tile to tile
 through the switch; -6.5 ps tile to top, -6.3 ps inside the top, TNS
 -25.2 ps; the views model passes); the SLVT shares are 11.3% (tile) and
-8.5% (top) against 35%. ``power-ratios-bad``, ``ir-maps`` and
+8.5% (top) against 35%; ``make power-ratios`` passed (idle standard cells 5.7% of full load at the tile level and 7.5% at the top, partial load 29.8% and 31.6% of the full-load total, at TT: ``PASS power ratios``). ``power-ratios-bad``, ``ir-maps`` and
 ``ir-maps-bad`` did not run: ``make -j`` started them beside
 ``power-ratios`` before it had written the workload's activity (``FAIL
 missing input build/power/tile/workload_u_tile_0.vcd``); ``make signoff``
-now runs them after it (commit ``bd5b054``). The hand-off views were
+now runs them after it (commit ``bd5b054``). The top's part of ``make
+signoff`` ended with ``make signoff: wall time 281 minutes`` and ``a step
+failed``. The hand-off views were
 written and both LEF checks passed (``handoff lef pea_tile: PASS (0 faults,
 1334 pins)``, ``handoff lef pea_top: PASS (0 faults, 975 pins)``), but the
 timing comparison stopped: ``FAIL the view counts clk budgets from
