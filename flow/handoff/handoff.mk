@@ -24,7 +24,7 @@ endef
 # handoff_level LEVEL
 define handoff_level
 HANDOFF_FILES.$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_clocks.txt _$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_clocks.txt _$(corner)_references.txt _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
 $(HANDOFF_DIR)/$(1)/sources.txt: handoff-force
@@ -45,6 +45,9 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_SS.lib
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner)_clocks.txt): \
   $(HANDOFF_DIR)/$(1)/$(1)_%_clocks.txt: $(HANDOFF_DIR)/$(1)/$(1)_%.lib
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner)_references.txt): \
+  $(HANDOFF_DIR)/$(1)/$(1)_%_references.txt: $(HANDOFF_DIR)/$(1)/$(1)_%.lib
 
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_DIR)/$(1)/sources.txt flow/handoff/sdc.tcl flow/sdc/$(1).%.sdc
 	$$(call handoff_run,$(1),sdc_$$*,MODE=$$* $$(OPENROAD) flow/handoff/sdc.tcl)
@@ -90,6 +93,7 @@ handoff_slacks = CORNER=$(1) MODEL=$(2) OUT=$(3) SDC=flow/sdc/pea_top.func.sdc T
 # handoff_view CORNER LIB OUT: the view without and with derates, then the comparison with the flat top
 handoff_view = for derate in 0 1; do \
     $(call handoff_slacks,$(1),view,$(3),VIEW_LIB=$(2) VIEW_CLOCKS=$(HANDOFF_DIR)/pea_top/pea_top_$(1)_clocks.txt \
+      VIEW_REFERENCES=$(HANDOFF_DIR)/pea_top/pea_top_$(1)_references.txt \
       DERATE=$$derate) > $(3)/view_$$derate.log 2>&1 || \
     { tail -n 5 $(3)/view_$$derate.log; echo "FAIL the view session stopped, log $(3)/view_$$derate.log"; exit 1; }; \
   done && $(PYTHON_EXE) flow/handoff/compare_slacks.py --corner $(1) --folder $(3) --tolerance $(HANDOFF_TOLERANCE)

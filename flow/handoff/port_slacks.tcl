@@ -32,7 +32,7 @@ set inputs [list $top_netlist $sdc]
 switch $model {
   flat { lappend inputs $::env(TILE_NETLIST) $::env(TOP_SPEF) $::env(TILE_SPEF) }
   tiles { lappend inputs $::env(TILE_LIB) $::env(TOP_SPEF) }
-  view { lappend inputs $::env(VIEW_LIB) $::env(VIEW_CLOCKS) $out/reference_flat.txt }
+  view { lappend inputs $::env(VIEW_LIB) $::env(VIEW_CLOCKS) $::env(VIEW_REFERENCES) $out/reference_flat.txt }
   default { fail "MODEL is flat, tiles or view, not $model" }
 }
 foreach path $inputs {
@@ -127,11 +127,26 @@ if {$model ne "view"} {
   set channel [open $out/reference_flat.txt]
   set flat_references [dict create {*}[string trim [read $channel]]]
   close $channel
+  # Where the flat top chose another register near the mean, the view's session lists that register's arrivals
+  # among its reference candidates, and the view's budgets count from it instead.
+  set candidates {}
+  set channel [open $::env(VIEW_REFERENCES)]
+  foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+    lassign $line clock early late nominal_early nominal_late pin
+    dict set candidates $clock $pin [list $early $late $nominal_early $nominal_late]
+  }
+  close $channel
   set channel [open $::env(VIEW_CLOCKS)]
   foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
     lassign $line clock - - - - - - - early late nominal_early nominal_late pin
     set flat_pin [expr {[dict exists $flat_references $clock] ? [dict get $flat_references $clock] : "no register"}]
-    if {$flat_pin ne $pin} { fail "the view counts $clock budgets from $pin, the flat top from $flat_pin" }
+    if {$flat_pin ne $pin} {
+      if {![dict exists $candidates $clock $flat_pin]} {
+        fail "the view counts $clock budgets from $pin, the flat top from $flat_pin, which is not among the view's candidates"
+      }
+      lassign [dict get $candidates $clock $flat_pin] early late nominal_early nominal_late
+      puts "the view counts $clock budgets from the flat top's reference $flat_pin (its own nearest the mean is $pin)"
+    }
     dict set reference $clock [expr {$::env(DERATE) ? [list $late $early] : [list $nominal_late $nominal_early]}]
   }
   close $channel

@@ -39,7 +39,36 @@ foreach clock [lsort [lmap object [all_clocks] { get_property $object full_name 
     [llength $values] $early $late $reference]
 }
 
+# REFERENCE CANDIDATES
+# The register nearest the mean can differ by a fraction of a ps between this session and the flat top, whose tiles
+# load the tree a little differently: at SS the view counted from array_ready and the flat top from bist_done. The
+# reference_count registers nearest the mean are listed with the same four arrivals, so that the hand-off check
+# can count the view's budgets from the flat top's own reference.
+set reference_count 20
+set candidates {}
+foreach clock [lsort [lmap object [all_clocks] { get_property $object full_name }]] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [lindex $means 1]
+  set ranked {}
+  dict for {pin corners} $pins { lappend ranked [list [expr {abs([lindex $corners 1] - $mean)}] $pin] }
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$reference_count - 1}]] {
+    set pin [lindex $item 1]
+    set vertex [lindex [$pin vertices] 0]
+    lappend candidates [list $clock [expr {1e12 * [lindex [dict values [::clock_arrival::edges $vertex rise min]] 0]}] \
+      [expr {1e12 * [lindex [dict values [::clock_arrival::edges $vertex rise max]] 0]}] $pin]
+  }
+}
+
 unset_timing_derate
+set report [open $out/${level}_${corner}_references.txt w]
+puts $report [format "%-9s %9s %8s %8s %8s  %s" clock ref_early ref_late nom_early nom_late register]
+foreach row $candidates {
+  lassign $row clock early late pin
+  puts $report [format "%-9s %9.1f %8.1f %8.1f %8.1f  %s" $clock $early $late [get_property $pin arrival_min_rise] \
+    [get_property $pin arrival_max_rise] [get_full_name $pin]]
+}
+close $report
+
 set report [open $out/${level}_${corner}_clocks.txt w]
 puts $report [format "%-9s %-6s %8s %8s %8s %8s %9s %9s %9s %8s %8s %8s  %s" clock corner min_ps mean_ps max_ps \
   skew_ps port_skew registers ref_early ref_late nom_early nom_late reference]

@@ -137,12 +137,19 @@ set balance_margin 27.5                 ;# ps, so the tree stage leaves each bra
 set balance_tolerance 10
 set balance_buffer BUFx4f_ASAP7_75t_R
 set balance_passes 6
+# Clock gates on the routed wires: the gate cell's fast flavor, same footprint and pins
+set clock_gate_fast_cell ICGx4_ASAP7_75t_SL
+set clock_gate_late_bar 45               ;# ps at SS after the mean, the tree stage's aim for a branch
+set clock_gate_early_bar 45              ;# ps at SS before the mean that a swapped gate's branch may reach
+set clock_gate_enable_margin 8           ;# ps of setup at SS at a gate's enable
 
 # TIMING REPAIR
 set setup_margin 10                      ;# ps, for the loss from placement estimates to extraction
 set hold_margin 8
 set route_setup_margin 8
 set route_hold_margin 8
+set tile_view_launch_derate 1.025        ;# on the tiles' clock-to-output arcs in the routed setup repair
+set tile_view_check_derate 0.925         ;# on the tiles' setup checks in the routed setup repair
 set eco_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}  ;# the ECO's swaps for hold buffers, slowest first
 set eco_hold_margin 10                      ;# ps at FF that a swap must leave, for the wires that are routed again
 set eco_setup_margin 8                 ;# ps at SS that the ECO aims for, 5 ps at sign-off and the flow's difference from it

@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 # Slew, setup and hold are repaired with the extracted wires. Every net whose pins changed, or whose cells were
 # resized or moved, loses its wires and is routed again. POST_ROUTE_REPAIR=0 leaves the routed layout as it is.
 if {$repair} {
+  source flow/pea_top/balance.tcl
+  # Clock gates that routing made late, or whose enables miss setup, take the gate cell's fast flavor first. It has
+  # the same pins, so the snapshot after it routes nothing again for it.
+  source flow/pea_top/gate_flavor.tcl
+  swap_gate_flavors $build/reports/10_repair_gates.txt
   set snapshot [layout_snapshot]
   set cells_before [llength [get_cells *]]
 
@@ -18,7 +23,6 @@ if {$repair} {
 
   # Routing moved the clock gates' branches by up to 25 ps against the tree stage's estimate, so they are
   # balanced again on the extracted wires before the repair. The new buffers' short nets carry no parasitics.
-  source flow/pea_top/balance.tcl
   # A delay buffer goes ahead of a leaf's buffer or a gate, which the tree stage held, so both are freed for it.
   set tree [get_cells -filter "ref_name =~ ICG*" *]
   foreach inst [$block getInsts] {
@@ -32,12 +36,37 @@ if {$repair} {
   }
 
   repair_electrical_gates_free 10_repair
+  # The tiles' views time a path through a tile pin a little early: on the final top of make signoff of commit
+  # d3c764e at SS, u_tile_7's clock to sw_send_data[14] took 418.8 ps in the view and 428.5 ps flat, and u_tile_3's
+  # setup at sw_recv_data[14] allowed 183.0 ps after its clock pin in the view and 169.9 ps flat, so the flat top
+  # missed setup by 12.4 ps where the views gave +7.7 ps. The setup repair here times the tiles' arcs with
+  # tile_view_launch_derate on top of the SDC's late cell derate, and their setup checks with tile_view_check_derate.
+  set tiles [get_cells -filter "ref_name == pea_tile" *]
+  set channel [open flow/sdc/$level.func.sdc]
+  if {![regexp -line {^set_timing_derate -late -cell_delay ([0-9.]+)\s*$} [read $channel] - sdc_late]} {
+    error "flow/sdc/$level.func.sdc gives no late cell derate"
+  }
+  close $channel
+  proc tile_derates {tiles on} {
+    global sdc_late tile_view_launch_derate tile_view_check_derate
+    if {$on} {
+      set_timing_derate -late -cell_delay -data [expr {$sdc_late * $tile_view_launch_derate}] $tiles
+      set_timing_derate -late -cell_check $tile_view_check_derate $tiles
+    } else {
+      set_timing_derate -late -cell_delay -data $sdc_late $tiles
+      set_timing_derate -late -cell_check 1.0 $tiles
+    }
+  }
+  tile_derates $tiles 1
   repair_timing -setup -setup_margin $route_setup_margin -verbose
+  tile_derates $tiles 0
   set cells_setup [llength [get_cells *]]
   set hold_margin $route_hold_margin
   repair_hold
   set hold_buffers [expr {[llength [get_cells *]] - $cells_setup}]
+  tile_derates $tiles 1
   repair_timing -setup -setup_margin $route_setup_margin -verbose
+  tile_derates $tiles 0
   # Hold buffers can land on long nets, so the slew repair runs again after them.
   repair_electrical_gates_free 10_repair
   detailed_placement

@@ -78,7 +78,7 @@ build/pea_top/9_route_SS.spef: build/pea_top/9_route.odb flow/scripts/extract.tc
 pea_top-finish: build/pea_top/final.odb build/pea_top/final.gds build/pea_top/final_SS.spef
 
 build/pea_top/10_repair.odb: build/pea_top/9_route.odb build/pea_top/9_route_SS.spef flow/pea_top/finish.tcl flow/pea_top/balance.tcl \
-    $(TOP_STAGE_INPUTS)
+    flow/pea_top/gate_flavor.tcl $(TOP_STAGE_INPUTS)
 	$(call run_stage,pea_top,10_repair,$(OPENROAD) flow/pea_top/finish.tcl)
 
 build/pea_top/10_repair_SS.spef: build/pea_top/10_repair.odb flow/scripts/extract.tcl flow/scripts/clock_report.tcl $(TOP_STAGE_INPUTS)
