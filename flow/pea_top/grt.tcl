@@ -46,9 +46,6 @@ balance_branches {
   global_route -start_incremental
 } 1 0
 global_route -end_incremental -congestion_report_file $congestion
-# The balance's new buffers get their supply pins before the tree is held: global_connect skips a cell marked
-# dont_touch (ODB-0383), and four of them reached sign-off with VDD and VSS on no net (grid and ir checks).
-global_connect
 set tree [get_cells -filter "ref_name =~ ICG*" *]
 foreach inst [$block getInsts] {
   if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
@@ -106,7 +103,23 @@ if {[buffer_detours $eco_slew_limit $eco_slew_margin $eco_slew_buffer grt_detour
 }
 tee -file $build/reports/8_grt_overflow.txt -append [list global_route -end_incremental -congestion_report_file $congestion -verbose]
 if {[llength $detour_gates]} { set_dont_touch $detour_gates }
+# SUPPLY PINS
+# global_connect skips a cell marked dont_touch (ODB-0383), and four of the balance's buffers, held with the tree,
+# reached sign-off with VDD and VSS on no net (grid and ir checks). The tree is released for it here, after the last
+# repair: run before the repairs, global_connect left the estimator's parasitics inconsistent and the first repair
+# stopped (EST-0104). A supply pin left on no net stops the stage.
+unset_dont_touch $tree
 global_connect
+set_dont_touch $tree
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $floating]} { error "[llength $floating] supply pins on no net after global_connect: [lrange $floating 0 7]" }
 check_placement -verbose
 estimate_parasitics -global_routing
 
