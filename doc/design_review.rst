@@ -7,7 +7,7 @@ concrete failing case; the plan was fixed and the specification carries the
 fix. A second reading of the plan against the requirements added S1 to S5,
 and the first top clock tree run added S6. The review of the first full
 pass (both levels routed and run through sign-off) added C1 to C7 and moved
-the tile's outline (R12); the closure's runs added C8 to C11.
+the tile's outline (R12); the closure's runs added C8 to C14.
 The last column names the bench run or flow run that covers the finding; a
 finding stays open until that run passes.
 
@@ -279,3 +279,48 @@ finding stays open until that run passes.
        from 66.2 ps before to 21.6 ps after the mean on the tree stage's
        estimate. Open until measured at sign-off.
      - top ``reports/cts.txt``; sign-off ``slack``
+   * - C12
+     - On the routed wires a clock gate's own first net grew past the tree
+       stage's estimate: ``u_dma1.g_queue[2]``'s gate drove 36 fF with 155 ps
+       of slew at SS, and its registers came 62.9 ps after the registers'
+       mean, over the 62.5 ps port skew bar; ``rst_n`` reached
+       ``u_bist.u_fail_gate``'s enable 11.3 ps late, the gate's clock pin
+       standing early in the tree (``make signoff`` of commit ``d3c764e``).
+     - serious
+     - The finish stage gives a gate whose registers lie more than 45 ps
+       after the mean at SS, or whose enable has less than 8 ps of setup,
+       the gate cell's super-low-threshold flavor (same footprint and pins,
+       nothing routed again), kept only where its earliest register stays
+       within 45 ps before the mean and its registers' setup holds. On the
+       routed top of that build the swap took ``g_queue[1]``'s latest
+       register from +57.7 to +28.0 ps and the enable slack from -11.3 to
+       +18.2 ps. Open until measured at sign-off.
+     - top ``reports/10_repair_gates.txt``; sign-off ``clocks`` and
+       ``slack``
+   * - C13
+     - The tiles' views time a path through a tile pin earlier than the
+       flat tile: at SS ``u_tile_7``'s clock to ``sw_send_data[14]`` took
+       418.8 ps in the view and 428.5 ps flat, and ``u_tile_3``'s setup at
+       ``sw_recv_data[14]`` allowed 183.0 ps after its clock pin in the view
+       and 169.9 ps flat, so the flat top missed setup by 12.4 ps where the
+       views gave +7.7 ps (same build).
+     - serious
+     - The routed setup repair times the tiles' arcs with a 1.025 derate
+       over the SDC's late cell derate and their setup checks with 0.925
+       (*Houilles-PEA specification*, section *Repair margins*). Open
+       until ``make flat-timing`` passes on a rebuilt top.
+     - ``make flat-timing``
+   * - C14
+     - Four clock balance buffers added at global route were held with the
+       tree before ``global_connect`` ran, which skips held cells
+       (ODB-0383); they reached sign-off with VDD and VSS on no net, and the
+       grid and ir checks failed (same build). Connecting them before the
+       stage's repairs left the estimator's parasitics inconsistent, and
+       the first repair stopped (EST-0104, ``make signoff`` of commit
+       ``e678edc``).
+     - serious
+     - The global-route stage releases the tree for ``global_connect``
+       after its last repair and stops if any supply pin is left on no net
+       (the check found a planted unconnected buffer on a tree-stage
+       database).
+     - top ``logs/8_grt.log``; sign-off ``grid`` and ``ir``

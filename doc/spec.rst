@@ -889,6 +889,21 @@ sign-off. Each is set in the top's flow configuration.
   the estimated to the extracted wires, and **8 ps** after routing and in
   the timing ECO: 5 ps at sign-off, and about 3 ps for the nets that the
   repair routes again.
+* **Tile views in the routed setup repair.** The tiles' views give each
+  pin one delay and one check for each corner, and time a path through a
+  tile pin earlier than the flat tile does. On the final top of ``make
+  signoff`` of commit ``d3c764e`` at SS, ``u_tile_7``'s clock to
+  ``sw_send_data[14]`` took 418.8 ps in the view and 428.5 ps flat (2.3%
+  more), and ``u_tile_3``'s setup at ``sw_recv_data[14]`` allowed 183.0 ps
+  after its clock pin in the view and 169.9 ps flat (7.2% less); the flat
+  top missed setup by 12.4 ps there, where the views gave +7.7 ps. The setup
+  repair after routing therefore times the tiles' arcs with a derate of
+  1.025 on top of the SDC's late cell derate of 1.05, and their setup checks
+  with 0.925; both are set back before the hold repair and sign-off.
+* **Clock gates after routing.** A gate whose registers lie more than 45 ps
+  after the mean at SS, or whose enable keeps less than 8 ps of setup, takes
+  the gate cell's super-low-threshold flavor, if its earliest register then
+  stays within 45 ps before the mean.
 * **Port skew.** The tree stage keeps each clock branch within 45 ps of the
   register mean at every corner (the 62.5 ps bar, 5% of the period, less a
   margin of 27.5 ps with a tolerance of 10 ps). Routing moved the gated
