@@ -300,6 +300,7 @@ ci: ci-function-top ci-function-tile xcheck xcheck-bad ci-flow ci-top-early
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TILE := build/pea_tile/final.odb build/pea_tile/final.gds build/pea_tile/final_SS.spef
 SIGNOFF_TOP := build/pea_top/final.odb build/pea_top/final.gds build/pea_top/final_SS.spef
+SIGNOFF_TOP += $(TILE_VIEW_FILES)
 SIGNOFF_PARTS := signoff-tile signoff-tile-scan signoff-top signoff-top-scan signoff-flat signoff-bist signoff-power \
   signoff-handoff signoff-xcheck
 

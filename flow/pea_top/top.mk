@@ -94,10 +94,12 @@ build/pea_top/final_SS.spef: build/pea_top/final.odb flow/scripts/extract.tcl fl
 
 build/pea_top/final_TT.spef build/pea_top/final_FF.spef: build/pea_top/final_SS.spef
 
-# The tile's own GDS is merged when the tile flow has written it, else the tile stays its LEF abstract.
+# The tile's own GDS is merged: on the routed tile's views it is a prerequisite (a clean make signoff stopped
+# here with 'cell pea_tile has no layout' when nothing asked for it), else it is merged when it exists.
 TILE_GDS ?= $(TILE_VIEWS)/pea_tile.gds
 
-build/pea_top/final.gds: build/pea_top/final.def flow/pea_top/stream_gds.py $(wildcard $(TILE_GDS))
+build/pea_top/final.gds: build/pea_top/final.def flow/pea_top/stream_gds.py \
+    $(if $(filter final,$(TILE_VIEW_SOURCE)),$(TILE_GDS),$(wildcard $(TILE_GDS)))
 	$(call run_stage,pea_top,final_gds,$(PYTHON_EXE) flow/pea_top/stream_gds.py $< $@ $(TILE_GDS))
 
 # TOP SIGN-OFF
