@@ -315,7 +315,9 @@ signoff-tile: $(SIGNOFF_TILE)
 signoff-tile-scan: $(SIGNOFF_TILE)
 	$(MAKE) pea_tile-scan-sim pea_tile-scan-sim-bad SCAN_NETLIST=build/pea_tile/final.v
 
-signoff-top: $(SIGNOFF_TOP) signoff/pea_top.bumps.toml
+# The top's levels check reads the tile's own sign-off report, which the tile's run empties and writes again, so
+# the top's run waits for it (started together, the top's levels check found no tile report and failed).
+signoff-top: $(SIGNOFF_TOP) signoff/pea_top.bumps.toml signoff-tile
 	$(SIGNOFF) run signoff/pea_top.toml --record --out build/signoff/pea_top
 
 signoff-top-scan: $(SIGNOFF_TOP)

@@ -294,7 +294,10 @@ finding stays open until that run passes.
        within 45 ps before the mean and its registers' setup holds. On the
        routed top of that build the swap took ``g_queue[1]``'s latest
        register from +57.7 to +28.0 ps and the enable slack from -11.3 to
-       +18.2 ps. Open until measured at sign-off.
+       +18.2 ps. In the clean build of commit ``92a2d35`` it swapped 2
+       gates and port skew read 52.9 ps at SS (closed); the fail gate's
+       swap was rejected by its own test and its enable stays open
+       (-16.6 ps at sign-off).
      - top ``reports/10_repair_gates.txt``; sign-off ``clocks`` and
        ``slack``
    * - C13
@@ -307,8 +310,10 @@ finding stays open until that run passes.
      - serious
      - The routed setup repair times the tiles' arcs with a 1.025 derate
        over the SDC's late cell derate and their setup checks with 0.925
-       (*Houilles-PEA specification*, section *Repair margins*). Open
-       until ``make flat-timing`` passes on a rebuilt top.
+       (*Houilles-PEA specification*, section *Repair margins*). In the
+       clean build of commit ``92a2d35`` tile to tile read +90.2 ps flat
+       (closed); one tile-to-top path stays open (-3.3 ps flat, +18.0 ps
+       with the views).
      - ``make flat-timing``
    * - C14
      - Four clock balance buffers added at global route were held with the
@@ -322,5 +327,6 @@ finding stays open until that run passes.
      - The global-route stage releases the tree for ``global_connect``
        after its last repair and stops if any supply pin is left on no net
        (the check found a planted unconnected buffer on a tree-stage
-       database).
+       database). Every item of grid and ir but their pending rows passed in the clean build of commit
+       ``92a2d35`` (IR VDD 1.70%, VSS 1.20%).
      - top ``logs/8_grt.log``; sign-off ``grid`` and ``ir``

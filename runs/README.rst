@@ -389,23 +389,43 @@ this table.
      - not run
      - 74,514 with macros
      - --
+   * - make signoff of ``e678edc`` to ``92a2d35``, clean clone (both levels)
+     - tile
+     - final, sign-off (SIGNOFF PASS)
+     - +4.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 5,878.7 die
+     - 20,550 synthesized
+   * - same run
+     - top
+     - final, sign-off (SIGNOFF FAIL: slack open; grid, ir, clocks on emptied pending rows; levels on run order); port skew 52.9 ps
+     - -16.6
+     - -16.6
+     - +4.5
+     - 0
+     - 0
+     - 103,280 die
+     - 14,210 synthesized
 
 Present databases
 -----------------
 
-The present databases of both levels are those of ``make signoff`` of
-commit ``d3c764e`` in a clean clone (*Top closure, partial run*, section
-*Full build on the routed tile's views*): ``pea_tile`` on the 64.8 um
-outline and the RTL of the second freeze gives SIGNOFF PASS (figures in
-``runs/signoff.csv``, the same as in the run of ``0f33d4c``), and
-``pea_top``, rebuilt from synthesis on the routed tile's views with the
-clock gates' subtrees and SRAM clock relays built by the flow, is routed to 0
-violations and taken to GDS; its sign-off fails on grid, ir, slack and port
-skew, which stand in ``signoff/pending``. The tile outline is 64.8 x 90.72
-um (1.40) and the top's die 318.762 x 324.000 um (*Tile outline at 1.4 to
-1*). Commits after ``d3c764e`` (global-route buffering of detoured nets,
-supply connection of the balance buffers, the power checks' order) are
-judged at global route or not yet built.
+The present databases of both levels are those of ``make signoff`` in a
+clean clone, started at commit ``e678edc`` and brought to ``92a2d35`` after
+two stops of the flow (*Top closure, partial run*, section *Clean build with
+the routed gates' fast flavor*): ``pea_tile`` on the 64.8 um outline and
+the RTL of the second freeze gives SIGNOFF PASS (figures in
+``runs/signoff.csv``), and ``pea_top``, rebuilt from synthesis on the
+routed tile's views, is routed to 0 violations and taken to GDS; its
+sign-off leaves one setup path open (-16.6 ps), and grid, ir, clocks and
+levels failed only on pending rows with nothing left under them and on the
+order of the runs. The tile outline is 64.8 x 90.72 um (1.40) and the top's
+die 318.762 x 324.000 um (*Tile outline at 1.4 to 1*). The order of the
+sign-off runs in ``make signoff`` (commit after ``92a2d35``) is not yet
+rebuilt.
 
 Open items
 ----------
@@ -413,21 +433,16 @@ Open items
 Open items stand in ``signoff/pending`` with their figures. The bench has no
 open item (``tb/pending`` is not used).
 
-* Top port skew 62.9 ps at SS against the 62.5 ps bar (8 registers over),
-  whole gates' branches moved apart by routing (``make signoff`` of commit
-  ``d3c764e``, *Top closure, partial run*, section *Full build on the routed
-  tile's views*).
-* Top setup -6.5 ps at SS on ``rst_n`` into ``u_bist.u_fail_gate``'s enable.
-* Four clock balance buffers with their supplies on no net (grid), so
-  sign-off's IR check could not run; fixed in the flow (commit ``bd5b054``),
-  not yet rebuilt.
-* Flat timing misses setup at SS by 12.4 ps (switch path between tiles);
-  hold passes in all four runs.
+* Top setup -16.6 ps at SS on ``rst_n`` into ``u_bist.u_fail_gate``'s
+  enable (``make signoff`` of commit ``92a2d35``), tried three ways.
+* Flat timing misses setup at SS by 16.6 ps on the same path and by 3.3 ps
+  from ``u_tile_4`` into ``u_dma0.u_try_gate``'s enable; hold passes in all
+  four runs.
 * The tile's IR share at 1.25 x full load is over its 0.625% (0.68% VDD,
-  0.67% VSS on the first pass); the IR maps did not run in the last
-  ``make signoff``, nor did the power ratios' planted-fault run.
-* The hand-off timing check stopped on different budget reference
-  registers in the view and the flat top.
+  0.67% VSS on the first pass) until the IR maps of this build are read; the
+  power ratios' planted-fault run likewise.
+* The hand-off timing check: the top's Liberty view differs from the flat
+  top by more than 8 ps at 970 port checks at SS and 47 at FF.
 
 Weaknesses of the checks that are not pending rows are listed in
 *Houilles-PEA own checks*, section *Weaknesses*. What each run did not run

@@ -596,3 +596,106 @@ global route only if the resizer's parasitics stay in step (EST-0104), or
 the routed layout needs a clock ECO stage that moves those gates' feeds and
 routes the changed nets; and the ``rst_n`` enable path. Then a clean
 ``make signoff`` of one commit.
+
+Clean build with the routed gates' fast flavor (``make signoff``, commits ``e678edc`` to ``92a2d35``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in a clean clone of commit ``e678edc`` from 06:51 (8
+threads a run, ``SIGNOFF_JOBS`` 4). It stopped twice on faults of the flow
+that no earlier run had reached; each was fixed in a commit, the clone was
+brought to it, and ``make signoff`` was run again, which rebuilt only what
+the change touched:
+
+* The tile's stages and views were built in 89 minutes (views at 08:20); the
+  top's global route then stopped at its first repair with ``[ERROR
+  EST-0104] inconsistent parasitics state``: the ``global_connect`` that
+  commit ``bd5b054`` had moved ahead of the stage's repairs left the
+  estimator's state inconsistent. Commit ``39166c9`` runs it after the last
+  repair with the tree released for it, and stops the stage if a supply pin
+  is left on no net (the check found the two pins of a buffer planted on
+  the tree stage's database, among 76,076 supply pins).
+* From 08:48 the top was rebuilt from global route: detailed route 09:12 to
+  10:58 (0 violations), post-route repair to 11:30, ECO stage to 11:53. The
+  top's GDS then stopped with ``ERROR cell pea_tile has no layout``: nothing
+  in a clean ``make signoff`` asked for the tile's GDS view, which the
+  earlier release build had written by hand. Commit ``92a2d35`` makes the
+  top's GDS and checks depend on the routed tile's GDS, netlist and SPEF
+  views; the run from 11:56 wrote the GDS and ran every sign-off run and
+  check on the final databases of both levels.
+
+The tile's stages are those of commit ``e678edc``; no tile input changed in
+the two commits after it. The top, by the flow's own reports:
+
+.. code-block:: text
+
+   stage          port skew SS (over)  TT     FF     setup WNS / TNS (ps)   hold   pins over slew
+   7_cts          44.6 (0)             --     36.3   -7.2 / -12.5            -0.7   18 (537.8 ps)
+   8_grt before   60.3 (0)             --     51.0   -63.9 / -2,429.3        -18.8  --
+   8_grt          45.2 (0)             --     46.0   -27.8 / -122.5          +8.0   0 (276.0 ps)
+   9_route        57.0 (0)             52.4   51.8   -61.0 / -380.8          +2.1   2 (350.3 ps)
+   10_repair      52.9 (0)             53.4   52.1   -59.4 / -209.0          +4.5   3 (359.5 ps)
+   final          52.9 (0)             53.4   52.1   -17.8 / -17.8           +4.5   0 (274.6 ps)
+
+The finish stage's gate flavors (``reports/10_repair_gates.txt``) swapped 2
+of 8 candidate gates: ``u_dma1.g_queue[2]``'s latest register went from
++46.7 to +15.7 ps after the mean and ``u_dma0.u_head_gate``'s from +9.4 to
+-19.2 ps (its enable slack from 6.0 to 28.2 ps). ``u_bist.u_fail_gate`` was
+tried and put back: its enable went from -25.9 to +4.6 ps, but the setup at
+its registers' data pins from +9.9 to -19.5 ps. The post-route repair's hold
+buffers cost 30 to 60 ps of setup on four DMA write data inputs
+(``dma1_wdata[48]`` -59.4 ps); the ECO stage swapped those five buffers for
+``BUFx2`` cells (setup +16.2 to +74.3 ps, hold kept at 35.3 ps or more,
+``reports/eco.txt``) and buffered 16 long routed nets halfway.
+
+Sign-off. ``signoff run signoff/pea_tile.toml --record`` gave ``SIGNOFF PASS
+pea_tile: 26 passed`` (setup +4.2 ps at SS, hold +3.8 ps at FF, 10.806 mW,
+die 5,878.7 um2, 20,550 cells); the tile's setup is 0.8 ps under the +5.0 ps
+of the build of commit ``0f33d4c``. ``signoff run signoff/pea_top.toml
+--record`` gave ``SIGNOFF FAIL pea_top (not signed off): 23 passed; failed:
+grid, ir, clocks, levels; open: slack``:
+
+.. code-block:: text
+
+   grid    pending/pins: nothing fails under the pending row pea_top:grid:pins: remove the row
+   ir      pending/run: nothing fails under the pending row pea_top:ir:run: remove the row
+   clocks  pending/port_skew/*: nothing fails under the pending row pea_top:clocks:port_skew/*: remove the row
+   levels  pea_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   slack   setup/func/SS: -0.016577 ns (at least 0), rst_n to u_bist.u_fail_gate.u_icg/ENA;
+           1 of 10875 endpoints miss, by 0.01658 ns in all [open: ...]
+
+Grid, ir and port skew fail only because their pending rows have nothing
+left under them: every supply pin is on its net, the IR check runs, and no
+port register is over the port skew bar (52.9 ps at SS by the flow, 55 ps
+aimed). Those rows are removed. Levels failed on the order of the runs: the
+top's run started at 11:58, while the tile's own run, started at 11:56,
+had emptied its folder and wrote its report at 12:14. ``signoff run
+signoff/pea_top.toml --only levels --out build/signoff-levels``, run after
+it, gave ``PASS levels 1 of 1 items passed``; ``make signoff`` now starts
+the top's run after the tile's. The setup miss is the one path open since
+the build of commit ``d3c764e``: ``rst_n`` (550 ps of input budget) through
+ten super-low-threshold cells to the fail gate's enable, whose clock pin is
+reached at 453.5 ps (early, with derate) against the registers' mean of
+628.8 ps. Hold is +4.5 ps at FF, die 103,280 um2, and the top draws 136.65
+mW by sign-off's power check in this run.
+
+Swapping the fail gate by hand in a scratch session on this final database
+(not committed) met its enable, but left u_ring.g_sync[17]'s data at
+-7.7 ps of setup and hold at +2.2 ps at FF, under the 3 ps aim; a setup
+repair in the same session stopped with a segmentation fault. The swap is
+not carried into the flow.
+
+The project's checks in the same ``make signoff``: the tile's and the top's
+scan shift on the final netlists passed, and their cut-chain runs failed as
+they must; BIST through the ring passed clean and reported its injected
+fault (``g_pe[5].u_bank1`` word 90 bit 17 stuck at 0, fail bits
+``010000``), and its planted-fault run failed as it must; flat timing passed
+in three of its four runs and missed setup at SS in the functional mode by
+16.6 ps (the same ``rst_n`` path) and 3.3 ps tile to top
+(``u_tile_4/u_bankport.bank_access[0]`` into ``u_dma0.u_try_gate``'s
+enable, +18.0 ps with the tiles' views). Tile to tile through the switch is
+now +90.2 ps flat (-12.4 ps before the tile derates of the routed setup
+repair). Hold passes in all four runs. The SLVT shares are 11.3% (tile) and
+8.4% (top) against 35%. The hand-off LEF checks passed at both levels; the
+timing comparison now counts the view's budgets from the flat top's
+reference register and ran to its end: 970 port checks at SS and 47 at FF
+differ from the flat top by more than 8 ps (``handoff-timing``).
