@@ -10,12 +10,12 @@ core runs on ``clk`` at 800 MHz, the ring on ``clk_ring`` at 100 MHz. The
 behaviour at the ports is specified in *Houilles-PEA interface*, and the
 design in *Houilles-PEA specification*.
 
-The block is **not signed off**. The views and figures below come from the
-present final databases: the tile of commit ``cafff65`` (SIGNOFF PASS) and
-the top of commit ``f1edcee`` (routed to 0 violations, sign-off open on slew,
-see `Open items`_). These are pre-closure databases. Every figure measured on
-them is marked *pre-closure* in the tables and will be measured again on the
-release build. Budgets, loads and the memories' stated power are inputs of
+The block is **not signed off**. The views and the figures measured on the
+layout come, where a table or sentence says so, from the final databases of
+``make signoff`` of commit ``92a2d35`` in a clean clone: the tile gives
+SIGNOFF PASS, and the top is routed to 0 violations with one setup path open
+(see `Open items`_). Figures marked *pre-closure* come from the earlier top
+of commit ``f1edcee`` and have not been measured again. Budgets, loads and the memories' stated power are inputs of
 the design and do not change with the build.
 
 Build
@@ -352,11 +352,13 @@ the top's 1,120 registers, the eight tiles' clock pins and the 24 SRAM
 clocks. ``clk_ring`` enters at the east edge and feeds the ring's 114
 registers. The insertion delays below are measured from an ideal edge at the
 port to the top's own registers, midway between early and late arrival with
-the 5% derates (the views sessions of ``make handoff`` at commit ``a35af49``,
-in ``pea_top_CORNER_clocks.txt``). Tiles and SRAMs are left out, as in the
-port budgets' reference. All figures are pre-closure.
+the 5% derates (the views sessions of ``make handoff`` in ``make signoff``
+of commit ``92a2d35``, in ``pea_top_CORNER_clocks.txt``). Tiles and SRAMs
+are left out, as in the port budgets' reference. The views are written
+without a driving cell on the clock ports, so their means lie below the
+flow's, which puts the SDC's ``BUFx2_ASAP7_75t_R`` on them.
 
-.. list-table:: Clock insertion at the top's registers (ps, pre-closure)
+.. list-table:: Clock insertion at the top's registers (ps)
    :header-rows: 1
 
    * - Clock
@@ -370,70 +372,70 @@ port budgets' reference. All figures are pre-closure.
      - Reference, no derate
    * - ``clk``
      - SS
-     - 574.2
-     - 635.4
-     - 696.0
-     - 121.8
-     - 61.2
-     - 591.6 to 679.3
-     - 622.8 to 646.9
+     - 566.8
+     - 610.1
+     - 662.9
+     - 96.1
+     - 52.9
+     - 569.3 to 647.7
+     - 599.3 to 616.9
    * - ``clk``
      - TT
-     - 428.9
-     - 479.7
-     - 529.0
-     - 100.0
-     - 50.7
-     - 446.8 to 512.4
-     - 470.4 to 488.0
+     - 423.1
+     - 460.6
+     - 514.0
+     - 90.9
+     - 53.4
+     - 428.9 to 492.4
+     - 451.4 to 468.9
    * - ``clk``
      - FF
-     - 347.7
-     - 392.4
-     - 437.4
-     - 89.7
-     - 45.0
-     - 365.8 to 419.0
-     - 385.1 to 399.1
+     - 341.1
+     - 377.7
+     - 429.8
+     - 88.7
+     - 52.1
+     - 352.6 to 403.1
+     - 371.2 to 383.9
    * - ``clk_ring``
      - SS
-     - 205.0
-     - 231.0
-     - 258.1
-     - 53.1
-     - 27.1
-     - 216.7 to 246.6
-     - 228.1 to 234.8
+     - 194.4
+     - 204.0
+     - 227.2
+     - 32.8
+     - 23.2
+     - 191.9 to 218.5
+     - 202.0 to 208.1
    * - ``clk_ring``
      - TT
-     - 162.4
-     - 183.2
-     - 205.1
-     - 42.8
-     - 22.0
-     - 170.8 to 194.4
-     - 179.8 to 185.1
+     - 154.3
+     - 162.3
+     - 183.3
+     - 28.9
+     - 20.9
+     - 150.9 to 172.1
+     - 158.9 to 163.9
    * - ``clk_ring``
      - FF
+     - 131.0
      - 138.3
-     - 156.1
-     - 174.6
-     - 36.3
-     - 18.5
-     - 144.4 to 164.2
-     - 152.0 to 156.4
+     - 157.7
+     - 26.6
+     - 19.4
+     - 130.2 to 148.3
+     - 137.1 to 141.2
 
 Port skew is the largest distance of a register from the mean. Every
 register counts as a port register, because ``scan_en`` reaches them all.
 Sign-off measures the same skew with the BUFx2 driver on the port and with
-its own extraction: 60.6 ps at most over SS, TT and FF, and none of its 902
-port registers over the bar of 62.5 ps (5% of the period), in the top's
-sign-off run at commit ``f1edcee``. With that driver the mean ``clk`` arrival is 670.4 ps at SS,
-499.4 ps at TT and 404.9 ps at FF (``build/pea_top/reports/final_clock.txt``,
-the extraction stage of the same build). The Liberty view gives the whole
+its own extraction, and found no port register over the bar of 62.5 ps (5%
+of the period) in the top's sign-off run of commit ``92a2d35``. With that
+driver the flow's extraction gives port skew 52.9 ps at SS, 53.4 ps at TT
+and 52.1 ps at FF, and mean ``clk`` arrivals of 628.8, 472.3 and 385.4 ps
+(``build/pea_top/reports/final_clock.txt``, same build). The Liberty view gives the whole
 tree, SRAMs and tiles included, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pins: 315.9 and 707.7 ps for a rising
-``clk`` at SS.
+``max_clock_tree_path`` on its clock pins: 249.3 and 672.0 ps for a rising
+``clk`` at SS (the SS view of the same build).
 
 The chip's tree must give the block:
 
@@ -441,8 +443,8 @@ The chip's tree must give the block:
   the block's interfaces by the block's insertion delay to its reference
   register (the Reference columns), so that the budgets above hold,
 * a transition at ``clk`` and ``clk_ring`` no slower than a
-  ``BUFx2_ASAP7_75t_R`` gives into the pin (9.2 fF on ``clk`` and 14.3 fF
-  on ``clk_ring`` at SS, from the view), which is what sign-off assumed,
+  ``BUFx2_ASAP7_75t_R`` gives into the pin (3.9 fF on ``clk`` and 2.5 fF
+  on ``clk_ring`` at SS, from the view of the same build), which is what sign-off assumed,
 * jitter within the 35 ps of setup and 10 ps of hold uncertainty that the
   block's own paths were closed with,
 * ``clk_ring`` at 100 MHz, asynchronous to ``clk``. Every crossing between
@@ -500,7 +502,7 @@ with 250 ps of the 1.25 ns cycle from outside, on ``clk`` and on
 included, within one core cycle. The shift clock is ``clk`` at
 10 ns (100 MHz), and ``clk_ring`` stays at 10 ns.
 
-.. list-table:: Scan chains (``build/pea_top/reports/scan_chains.txt``, ``make pea_top-scan``, pre-closure)
+.. list-table:: Scan chains (``make pea_top-scan-sim`` on the final netlist of commit ``92a2d35``)
    :header-rows: 1
 
    * - Chains
@@ -522,8 +524,10 @@ included, within one core cycle. The shift clock is ``clk`` at
 Each core chain runs through its chain in all eight tiles (374 or 375 flops
 each) and then through a region of the top's own flops. ``make
 pea_top-scan-sim TOP_SCAN_NETLIST=build/pea_top/final.v`` shifted a flush
-and a pattern through all nine chains of the final netlist at commit
-``f1edcee``.
+and a pattern through all nine chains of the final netlist in ``make
+signoff`` of commit ``92a2d35`` (chains 0 to 7: 3,140, 3,140, 3,142, 3,139,
+3,132, 3,140, 3,132 and 3,139 flops, 0 wrong bits of 1,024 each), and its
+run with chain 3 cut failed as it must.
 
 BIST through the ring
 ~~~~~~~~~~~~~~~~~~~~~
@@ -582,7 +586,7 @@ times full-load power (2.4% at full load) is shared between the levels, since
 their drops add: the tile keeps 0.5% of the supply and the top 1.9% at full
 load. The chip's own drop from its bumps outward comes on top.
 
-.. list-table:: Static IR drop (pre-closure)
+.. list-table:: Static IR drop
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -591,17 +595,18 @@ load. The chip's own drop from its bumps outward comes on top.
      - VSS
      - Run
    * - tile, full load, sign-off (share 0.5%)
-     - 0.19%
-     - 0.19%
-     - ``signoff run signoff/pea_tile.toml``, commit ``cafff65``
+     - 0.25%
+     - 0.25%
+     - ``signoff run signoff/pea_tile.toml`` in ``make signoff`` of commit
+       ``92a2d35``
    * - top, full load, sign-off (share 1.9%)
-     - 0.71%
-     - 0.88%
-     - ``signoff run signoff/pea_top.toml``, commit ``f1edcee``
+     - 1.70%
+     - 1.20%
+     - ``signoff run signoff/pea_top.toml``, same build
    * - tile, 1.25 x full load (share 0.625%)
      - 0.68%
      - 0.67%
-     - ``make ir-maps``, commit ``f1edcee``
+     - ``make ir-maps``, commit ``f1edcee`` (pre-closure)
    * - top, 1.25 x full load (share 2.375%)
      - 1.04%
      - 1.24%
@@ -882,16 +887,16 @@ Open items
 
 These stand in ``signoff/pending`` with their figures.
 
-* The top's sign-off fails on slew: 102 data pins over 320 ps at SS (worst
-  0.50 ns at ``_18601_/A1``) and 23 register clock pins over 60 ps at TT
-  (worst 104.8 ps), commit ``f1edcee``. The release build must close both,
-  and every figure marked pre-closure will change with it.
-* Flat timing across both levels misses hold by 4.0 ps at SS in shift mode
-  inside the top and by 0.2 ps at FF in functional mode into a line memory
-  of tile 1 (``make flat-timing``, commit ``f1edcee``).
-* The tile's IR drop at 1.25 x full load is over its 0.625% share (0.68% and
-  0.67%). A top grid with the M7 pitch halved brings it to 0.60% and 0.62%
-  and waits for the next top build.
-* The tile's outline is 1.34 tall to 1 wide, not about 1.4.
-* The top's Liberty view misses the flat top by more than 8 ps at 1,005 port
-  checks at SS and 90 at FF (see `Hand-off checks`_).
+* The top's setup misses by 16.6 ps at SS on ``rst_n`` into the BIST fail
+  gate's enable (sign-off of commit ``92a2d35``): with ``rst_n`` arriving
+  550 ps into the cycle, as its budget gives, the block is 16.6 ps short;
+  it meets setup only where the chip drives ``rst_n`` that much earlier.
+* Flat timing across both levels misses setup at SS on the same path and by
+  3.3 ps from ``u_tile_4`` into a DMA clock gate's enable; hold passes in
+  all four runs (``make flat-timing``, same build).
+* The tile's IR drop at 1.25 x full load was over its 0.625% share (0.68%
+  and 0.67%) on the top of commit ``f1edcee``; the halved M7 pitch over the
+  tiles (0.60% and 0.62% on a scratch grid) is in this build, whose IR maps
+  are in *Houilles-PEA power*.
+* The top's Liberty view misses the flat top by more than 8 ps at 970 port
+  checks at SS and 47 at FF (see `Hand-off checks`_; same build).
