@@ -328,5 +328,6 @@ finding stays open until that run passes.
        after its last repair and stops if any supply pin is left on no net
        (the check found a planted unconnected buffer on a tree-stage
        database). Every item of grid and ir but their pending rows passed in the clean build of commit
-       ``92a2d35`` (IR VDD 1.70%, VSS 1.20%).
+       ``92a2d35`` (IR VDD 1.72%, VSS 1.23% at full load, run after the
+       tile's run).
      - top ``logs/8_grt.log``; sign-off ``grid`` and ``ir``

@@ -600,21 +600,27 @@ load. The chip's own drop from its bumps outward comes on top.
      - ``signoff run signoff/pea_tile.toml`` in ``make signoff`` of commit
        ``92a2d35``
    * - top, full load, sign-off (share 1.9%)
-     - 1.70%
-     - 1.20%
-     - ``signoff run signoff/pea_top.toml``, same build
-   * - tile, 1.25 x full load (share 0.625%)
-     - 0.68%
-     - 0.67%
-     - ``make ir-maps``, commit ``f1edcee`` (pre-closure)
-   * - top, 1.25 x full load (share 2.375%)
-     - 1.04%
-     - 1.24%
-     - ``make ir-maps``, commit ``f1edcee``
-   * - sum of the levels, 1.25 x full load (limit 3%)
      - 1.72%
-     - 1.91%
+     - 1.23%
+     - ``signoff run signoff/pea_top.toml --only power,ir``, same build
+   * - tile, 1.25 x full load (share 0.625%)
+     - 0.60%
+     - 0.59%
+     - ``make ir-maps`` in ``make signoff`` of commit ``92a2d35``
+   * - top, 1.25 x full load (share 2.375%)
+     - 2.76% (over)
+     - 1.94%
      - same run
+   * - sum of the levels, 1.25 x full load (limit 3%)
+     - 3.36% (over)
+     - 2.53%
+     - same run
+
+The top's VDD drop at 1.25 x full load peaks at one SRAM clock relay buffer
+placed on the die's east edge (``sram_clock_buffer_10`` at x = 317.0 um of
+318.8 um, 19.3 mV); between x = 10 and 308 um its worst is 7.4 mV (1.06%).
+How far the buffer stands from the nearest strap was not measured (see
+`Open items`_).
 
 Power at TT by workload, from gate-level activity of the bench's runs on the
 final netlists with extracted wires (``make power-ratios``, commit
@@ -894,9 +900,8 @@ These stand in ``signoff/pending`` with their figures.
 * Flat timing across both levels misses setup at SS on the same path and by
   3.3 ps from ``u_tile_4`` into a DMA clock gate's enable; hold passes in
   all four runs (``make flat-timing``, same build).
-* The tile's IR drop at 1.25 x full load was over its 0.625% share (0.68%
-  and 0.67%) on the top of commit ``f1edcee``; the halved M7 pitch over the
-  tiles (0.60% and 0.62% on a scratch grid) is in this build, whose IR maps
-  are in *Houilles-PEA power*.
+* The levels' VDD drop at 1.25 x full load is 3.36% against 3%: the top's
+  2.76% at one SRAM clock relay buffer on the die's east edge (the tile's
+  0.60% is inside its share).
 * The top's Liberty view misses the flat top by more than 8 ps at 970 port
   checks at SS and 47 at FF (see `Hand-off checks`_; same build).

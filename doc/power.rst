@@ -5,9 +5,10 @@ The array draws its power in eight tiles, their 24 SRAMs and the top's own
 logic. We measure it at TT (0.7 V, 25 C) on the final netlists with
 extracted wires, in the three workloads of the testbench that the
 *Houilles-PEA specification* defines under *Power workloads*: full load,
-idle and partial load. The figures below are those of the signed-off tile
-(commit ``cafff65``) and of the routed top (commit ``f1edcee``). They will be
-measured again on the release build.
+idle and partial load. The figures below are those of the final tile and
+top of ``make signoff`` of commit ``92a2d35`` in a clean clone (tile SIGNOFF
+PASS; top routed, its sign-off open on one setup path). No release build has
+been made.
 
 Method
 ------
@@ -70,20 +71,20 @@ The tile has no macro of its own. Its level counts the eight tiles with the
      - Total (estimate)
      - One tile (``u_tile_0``)
    * - full load
-     - 85.61
+     - 86.27
      - 59.50
-     - 145.11
-     - 10.72
+     - 145.77
+     - 10.80
    * - idle
-     - 4.60
+     - 4.96
      - 2.80
-     - 7.40
-     - 0.57
+     - 7.76
+     - 0.62
    * - partial
-     - 15.16
+     - 15.68
      - 27.70
-     - 42.86
-     - 3.20
+     - 43.38
+     - 3.31
 
 Top level
 ---------
@@ -98,31 +99,33 @@ Top level
      - SRAMs (estimate)
      - Total (estimate)
    * - full load
-     - 85.61
-     - 6.18
-     - 91.79
+     - 86.27
+     - 6.35
+     - 92.62
      - 59.50
-     - 151.29
+     - 152.12
    * - idle
-     - 4.60
-     - 1.99
-     - 6.59
+     - 4.96
+     - 2.09
+     - 7.05
      - 2.80
-     - 9.39
+     - 9.85
    * - partial
-     - 15.16
-     - 4.63
-     - 19.79
+     - 15.68
+     - 4.80
+     - 20.48
      - 27.70
-     - 47.49
+     - 48.18
 
 The top's own cells are low in this table. About 12,000 input pins of the
 top's cells read no activity from our VCD although it carries their
 transitions, so their internal power is missing. Sign-off's activity in the
-same window gives the top's own cells 10.66 mW at full load, against 6.18 mW
-here. The targets hold either way: with 10.66 mW at full load and the idle
-and partial figures of the top's own cells raised in the same proportion,
-idle would be 8.3% and partial load 32.6%.
+same window gave the top's own cells 10.66 mW at full load on the top of
+commit ``f1edcee``, against 6.18 mW in our figure of that build (6.35 mW in
+this one). The targets held either way there: with 10.66 mW at full load and
+the idle and partial figures of the top's own cells raised in the same
+proportion, idle would have been 8.3% and partial load 32.6%. That
+comparison was not made again on this build.
 
 Ratios
 ------
@@ -136,20 +139,22 @@ Ratios
      - ``pea_top`` level
    * - idle standard-cell power over full-load standard-cell power
      - at most 15%
-     - 5.4%
-     - 7.2%
+     - 5.7%
+     - 7.6%
    * - partial-load total power over full-load total power
      - at most 50%
-     - 29.5% (estimate)
-     - 31.4% (estimate)
+     - 29.8% (estimate)
+     - 31.7% (estimate)
 
 Both targets are met at both levels. In partial load the SRAMs fall to 46.6%
-of their full-load power, so the standard cells could draw 47.95 mW at the
-top before the partial ratio reached 50%, and draw 19.79 mW.
+of their full-load power, so the standard cells could draw 48.36 mW at the
+top before the partial ratio reached 50%, and draw 20.48 mW (48.36 mW
+allowed, ``partial_margin_pct 18.3``).
 
-Run: ``make power-ratios THREADS=3`` on the final netlists and SPEF of the
-tile of commit ``cafff65`` and the top of commit ``f1edcee``, recorded in
-*Top on the frozen RTL* (commit ``d3b6145``). Its outputs are
+Run: ``make power-ratios`` (8 threads) in ``make signoff`` of commit
+``92a2d35``, on the final netlists and SPEF of both levels
+(``PASS``; ``pea_tile idle_cells_pct 5.7``, ``partial_total_pct 29.8``;
+``pea_top idle_cells_pct 7.6``, ``partial_total_pct 31.7``). Its outputs are
 ``build/power/ratios.txt`` and the ``power_pea_*.tsv`` tables beside it.
 
 Full load for the IR checks
@@ -168,26 +173,38 @@ for the top).
      - Power used
      - Drop VDD, VSS
      - Limit
-   * - ``make ir-maps`` (commit ``e0c6d9b``)
+   * - ``make ir-maps`` in ``make signoff`` of commit ``92a2d35``
      - ``pea_tile``
-     - 13.40 mW, 1.25 x 10.72 mW
-     - 0.68%, 0.67%
-     - 0.625% at 1.25 x (open)
-   * - ``make ir-maps`` (commit ``e0c6d9b``)
+     - 1.25 x the tile's own figure (10.80 mW for ``u_tile_0``)
+     - 0.60%, 0.59%
+     - 0.625% at 1.25 x
+   * - same run
      - ``pea_top``
-     - 197.74 mW, 1.25 x (tiles 85.61, SRAMs enabled 66.40, top 6.18)
-     - 1.04%, 1.24%
-     - 2.375% at 1.25 x
-   * - sign-off ``ir`` (commit ``583f094``)
+     - 1.25 x (tiles at 10.76 to 10.80 mW each, SRAMs enabled, top)
+     - 2.76%, 1.94%
+     - 2.375% at 1.25 x (VDD over, at one relay buffer on the die's edge)
+   * - sign-off ``ir``, same build
      - ``pea_tile``
-     - 10.72 mW
-     - 0.246%, 0.263%
+     - 10.81 mW
+     - 0.251%, 0.251%
      - 0.5%
-   * - sign-off ``ir`` (top of commit ``f1edcee``)
+   * - sign-off ``ir --only power,ir`` after the tile's run, same build
      - ``pea_top``
-     - 163.8 mW over the whole run, each tile at 4.406 mW
-     - 0.71%, 0.88%
+     - 223.1 mW in the window, each tile at 10.81 mW
+     - 1.72%, 1.23%
      - 1.9%
+
+The sums of the levels at 1.25 x full load are 3.36% for VDD, over the 3%
+limit, and 2.53% for VSS (``make ir-maps``: ``FAIL VDD drop 3.36% over the
+levels is over 3.0%``). The maps are committed as
+``doc/images/pea_tile_ir_vdd_closure.png``, ``pea_tile_ir_vss_closure.png``,
+``pea_top_ir_vdd_closure.png`` and ``pea_top_ir_vss_closure.png``. The top's
+VDD peak is at ``sram_clock_buffer_10`` (x = 317.0 um of the die's 318.8 um);
+between x = 10 and 308 um the top's worst VDD drop is 7.4 mV (1.06%).
+
+.. image:: images/pea_top_ir_vdd_closure.png
+   :width: 360
+   :alt: pea_top VDD drop at 1.25 x full load, build of commit 92a2d35
 
 Our maps count each SRAM at its enabled figure in every cycle, which is more
 than its duty-weighted figure in the full-load window (66.40 against
@@ -195,12 +212,12 @@ than its duty-weighted figure in the full-load window (66.40 against
 adds the stated enabled figure (``power.macro_mw`` in the locked limits),
 and each tile at the power of the tile's own sign-off run.
 
-The top's sign-off figure above predates the window and still counts each
-tile at 4.406 mW. With the window and the tiles at 10.72 mW it should come
-to about 219 mW. That figure has not been measured: the top's ``--only``
-run in the window found no whole tile run and counted the tiles at zero
-(133.5 mW). It will come from the next ``make signoff``, which runs the tile
-first.
+The top's sign-off figure with the window and each tile at its own run's
+10.81 mW is 223.1 mW. Inside ``make signoff`` of commit ``92a2d35`` the
+top's run started while the tile's run was still writing its report, found
+none, and counted the tiles at zero (136.65 mW, IR 1.70% and 1.20%), as an
+earlier ``--only`` run had (133.5 mW); ``make signoff`` now starts the top's
+run after the tile's.
 
 Sign-off's tile figure against ours
 -----------------------------------

@@ -438,9 +438,10 @@ open item (``tb/pending`` is not used).
 * Flat timing misses setup at SS by 16.6 ps on the same path and by 3.3 ps
   from ``u_tile_4`` into ``u_dma0.u_try_gate``'s enable; hold passes in all
   four runs.
-* The tile's IR share at 1.25 x full load is over its 0.625% (0.68% VDD,
-  0.67% VSS on the first pass) until the IR maps of this build are read; the
-  power ratios' planted-fault run likewise.
+* ``make ir-maps``: at 1.25 x full load the top's VDD drop is 2.76% at one
+  SRAM clock relay buffer on the die's east edge (1.06% elsewhere), and the
+  levels' VDD sum 3.36% against 3%; the tile's 0.60% and 0.59% meet its
+  share, and that row is closed.
 * The hand-off timing check: the top's Liberty view differs from the flat
   top by more than 8 ps at 970 port checks at SS and 47 at FF.
 

@@ -675,8 +675,8 @@ the top's run after the tile's. The setup miss is the one path open since
 the build of commit ``d3c764e``: ``rst_n`` (550 ps of input budget) through
 ten super-low-threshold cells to the fail gate's enable, whose clock pin is
 reached at 453.5 ps (early, with derate) against the registers' mean of
-628.8 ps. Hold is +4.5 ps at FF, die 103,280 um2, and the top draws 136.65
-mW by sign-off's power check in this run.
+628.8 ps. Hold is +4.5 ps at FF, die 103,280 um2, and sign-off's power check
+gave 136.65 mW with the tiles counted at zero (below).
 
 Swapping the fail gate by hand in a scratch session on this final database
 (not committed) met its enable, but left u_ring.g_sync[17]'s data at
@@ -699,3 +699,44 @@ repair). Hold passes in all four runs. The SLVT shares are 11.3% (tile) and
 timing comparison now counts the view's budgets from the flat top's
 reference register and ran to its end: 970 port checks at SS and 47 at FF
 differ from the flat top by more than 8 ps (``handoff-timing``).
+
+Power and IR of the same build. The top's sign-off run inside ``make
+signoff`` counted the tiles at zero (``power_mw=136.65``; its note lists
+``pea_tile`` among the macros whose power is only what Liberty states),
+because the tile's report was not yet written. ``signoff run
+signoff/pea_top.toml --only power,ir --out build/signoff-pir``, run after
+it, noted ``each pea_tile counts with the 10.81 mW of its own run`` and gave
+223.1 mW and ``drop/VDD pass 1.7219 % (at most 1.9), 12.1 mV at
+sram_clock_buffer_10 (317.466, 135.27)``, ``drop/VSS pass 1.227 %``; its
+``ir`` failed only on the emptied pending row. ``make power-ratios`` passed
+(``pea_tile idle_cells_pct 5.7``, ``partial_total_pct 29.8``; ``pea_top
+idle_cells_pct 7.6``, ``partial_total_pct 31.7``) and its planted-fault run
+failed as it must (``FAIL pea_tile partial-load total power 78.2% of full
+load is over 50.0%``). ``make ir-maps`` at 1.25 x full load:
+
+.. code-block:: text
+
+   pea_tile VDD ir_drop_pct 0.60 at 1.25 x full load, 0.48 at full load (share 0.5 at full load, 0.625 at 1.25 x)
+   pea_tile VSS ir_drop_pct 0.59 at 1.25 x full load, 0.47 at full load (share 0.5 at full load, 0.625 at 1.25 x)
+   pea_top VDD ir_drop_pct 2.76 at 1.25 x full load, 2.21 at full load (share 1.9 at full load, 2.375 at 1.25 x) over its share
+   pea_top VSS ir_drop_pct 1.94 at 1.25 x full load, 1.55 at full load (share 1.9 at full load, 2.375 at 1.25 x)
+   VDD sum of pea_tile and pea_top at 1.25 x full load: 3.36% (limit 3.0%)
+   FAIL VDD drop 3.36% over the levels is over 3.0%
+
+The tile's share is met on the halved M7 pitch (0.68% and 0.67% before), and
+its pending row is removed. The top's VDD peak (19.3 mV) is one spot, the
+SRAM clock relay buffer ``sram_clock_buffer_10``, which the tree stage
+placed FIXED at x = 317.0 um on the die's east edge (die 318.8 um wide);
+between x = 10 and 308 um the worst VDD drop is 7.4 mV (1.06%, read from
+``build/power/ir_top/ir_VDD.csv``). VSS's worst is the relay at the west
+edge, ``sram_clock_buffer_22`` at x = 2.8 um. The relays' distance from the
+nearest strap was not measured. ``ir-maps-bad`` did not run after the
+failure. The maps are ``doc/images/pea_*_ir_*_closure.png``.
+
+.. image:: ../doc/images/pea_top_ir_vdd_closure.png
+   :width: 360
+   :alt: pea_top VDD drop at 1.25 x full load
+
+Next: keep the SRAM clock relays inside the straps at the tree stage (the
+IR spot), and the ``rst_n`` path into the BIST fail gate's enable (the one
+setup miss), then a clean ``make signoff`` of one commit.
