@@ -598,7 +598,7 @@ routes the changed nets; and the ``rst_n`` enable path. Then a clean
 ``make signoff`` of one commit.
 
 Clean build with the routed gates' fast flavor (``make signoff``, commits ``e678edc`` to ``92a2d35``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran in a clean clone of commit ``e678edc`` from 06:51 (8
 threads a run, ``SIGNOFF_JOBS`` 4). It stopped twice on faults of the flow
