@@ -114,6 +114,7 @@ set sram_clock_wire_ps 1.0               ;# ps per um from the buffer to the SRA
 set sram_clock_reach 80                  ;# um, longest wire from a buffer to its SRAM or to its relay
 set sram_clock_tolerance 25              ;# ps at SS, of an SRAM clock from its target
 set sram_clock_delay_passes 4            ;# passes that add a delay buffer ahead of an early SRAM clock
+set sram_clock_edge_keepout 12          ;# um, least distance of an SRAM clock buffer from the core's edges
 
 # Clock gates' subtrees, rebuilt in two levels (trunks and leaves) where the registers need this many clusters
 set clock_gate_min_clusters 3
@@ -142,6 +143,8 @@ set clock_gate_fast_cell ICGx4_ASAP7_75t_SL
 set clock_gate_late_bar 45               ;# ps at SS after the mean, the tree stage's aim for a branch
 set clock_gate_early_bar 45              ;# ps at SS before the mean that a swapped gate's branch may reach
 set clock_gate_enable_margin 8           ;# ps of setup at SS at a gate's enable
+set clock_gate_enable_gain 10            ;# ps that the fast flavor and its balance buffers must add to the enable's setup
+set clock_gate_enable_buffers 3          ;# balance buffers at most ahead of a gate swapped for its enable
 
 # TIMING REPAIR
 set setup_margin 10                      ;# ps, for the loss from placement estimates to extraction

@@ -123,6 +123,20 @@ if {[shorten_feeds]} {
 }
 balance_branches {estimate_parasitics -placement}
 
+# A point moved at least sram_clock_edge_keepout um inside the core's edges. On the final top of make signoff of
+# commit 92a2d35, three SRAM buffers stood at a register's clock pin 1.8 um from the die's east edge, in the 5 um
+# strip of rows between g_pe[4]'s memories and the edge, and the IR map at 1.25 x full load read 19.3 mV (2.76%)
+# of VDD drop there against at most 7.4 mV between x = 10 and 308 um. Moving a buffer alone does not serve where
+# the point falls on a memory (legalization took it back to the strip), so the taps are chosen inside.
+proc inside_edges {point} {
+  global block sram_clock_edge_keepout
+  set core [$block getCoreArea]
+  set keep [expr {round($sram_clock_edge_keepout * [$block getDbUnitsPerMicron])}]
+  lassign $point x y
+  return [list [expr {max([$core xMin] + $keep, min([$core xMax] - $keep, $x))}] \
+    [expr {max([$core yMin] + $keep, min([$core yMax] - $keep, $y))}]]
+}
+
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM clock gets a buffer of its own, which stands at a pin of the ungated tree and drives the wire to the
 # SRAM, so no tree net carries a long branch. The pin is the one whose arrival at SS, plus the buffer and about
@@ -133,6 +147,9 @@ lassign [::clock_arrival::measure clk] name pins means
 set target [expr {1e12 * [dict get $means SS] + $sram_clock_offset}]
 set taps {}
 foreach iterm [tree_pins $clock_net] {
+  # No SRAM buffer stands in the strips of rows between the SRAMs and the die's east and west edges (see inside_edges).
+  set point [lrange [$iterm getAvgXY] 1 2]
+  if {$point ne [inside_edges $point]} continue
   lappend taps [list $iterm [lrange [$iterm getAvgXY] 1 2] \
     [arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" SS]]
 }
@@ -161,13 +178,14 @@ proc choose_tap {iterm aim} {
   return $best
 }
 
-# Puts an SRAM's buffer at its tap, with a relay buffer at the SRAM's clock pin where the tap asks for one.
+# Puts an SRAM's buffer at its tap, with a relay buffer at the SRAM's clock pin where the tap asks for one. Both
+# keep inside the core's edges by sram_clock_edge_keepout.
 proc tap_buffer {buffer tap sram} {
   global block sram_buffer_master
   lassign $tap miss pin point relay
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [$pin getNet]
-  $buffer setLocation {*}$point
+  $buffer setLocation {*}[inside_edges $point]
   $buffer setPlacementStatus PLACED
   set sram_net [$sram getNet]
   set name [$buffer getName]_relay
@@ -188,7 +206,7 @@ proc tap_buffer {buffer tap sram} {
     return
   }
   if {$relay} {
-    $relay_inst setLocation {*}[lrange [$sram getAvgXY] 1 2]
+    $relay_inst setLocation {*}[inside_edges [lrange [$sram getAvgXY] 1 2]]
     $relay_inst setPlacementStatus PLACED
   }
 }
@@ -246,7 +264,8 @@ for {set pass 0} {$pass < $sram_clock_delay_passes} {incr pass} {
   }
   if {![llength $early]} break
   foreach buffer $early {
-    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$buffer getName]/A] \
+    set point [lmap value [$buffer getLocation] { expr {double($value) / $dbu} }]
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$buffer getName]/A] -location $point \
       -buffer_name sram_clock_buffer_delay_$delays -net_name sram_clock_delay_$delays
     incr delays
   }

@@ -60,7 +60,8 @@ build/pea_top/7_cts.odb: build/pea_top/6_scan.odb flow/pea_top/cts.tcl flow/pea_
 
 pea_top-grt: build/pea_top/8_grt.odb
 
-build/pea_top/8_grt.odb: build/pea_top/7_cts.odb flow/pea_top/grt.tcl flow/scripts/clock_report.tcl $(TOP_STAGE_INPUTS)
+build/pea_top/8_grt.odb: build/pea_top/7_cts.odb flow/pea_top/grt.tcl flow/pea_top/balance.tcl flow/pea_top/detours.tcl \
+    flow/scripts/clock_report.tcl $(TOP_STAGE_INPUTS)
 	$(call run_stage,pea_top,8_grt,$(OPENROAD) flow/pea_top/grt.tcl)
 
 pea_top-route: build/pea_top/9_route.odb
