@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 if {$repair} {
   source flow/pea_top/balance.tcl
   # Clock gates that routing made late, or whose enables miss setup, take the gate cell's fast flavor first. It has
-  # the same pins, so the snapshot after it routes nothing again for it.
+  # the same pins, so the snapshot after it routes nothing again for it. A gate swapped for its enable gets balance
+  # buffers ahead of it after the snapshot, where its registers need them (compensate_gates).
   source flow/pea_top/gate_flavor.tcl
   swap_gate_flavors $build/reports/10_repair_gates.txt
   set snapshot [layout_snapshot]
@@ -29,6 +30,7 @@ if {$repair} {
     if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} { lappend tree [get_cells [$inst getName]] }
   }
   unset_dont_touch $tree
+  compensate_gates $build/reports/10_repair_gates.txt
   balance_branches {} 0
   set_dont_touch $tree
   foreach inst [$block getInsts] {

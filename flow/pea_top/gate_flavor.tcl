@@ -14,6 +14,12 @@
 # kept only if it leaves the gate's earliest register within clock_gate_early_bar ps before the mean, the setup
 # slack at its registers' data pins at least route_setup_margin (or no worse than before), and the gate's enable
 # slack no worse; every gate is judged on the timing with the swaps before it.
+# The fast flavor brings the gate's registers earlier. For u_bist.u_fail_gate, whose registers also take rst_n and
+# so stand on a port path under the port skew bar, that took their data setup from +9.9 to -19.5 ps, and the swap
+# was rejected; its enable stayed open at -16.6 ps at sign-off (make signoff of commit 92a2d35). A gate swapped
+# for its enable is therefore also kept where balance buffers ahead of its clock pin can take its registers back
+# to where they stood: its clock pin then comes later by the same shift, and its enable gains that too, so long as
+# the enable's hold keeps route_hold_margin after losing the shift (compensate_gates, after the snapshot).
 proc gate_branches {} {
   lassign [::clock_arrival::measure clk] name pins means
   set mean [expr {1e12 * [dict get $means SS]}]
@@ -54,11 +60,28 @@ proc gate_data_setup_ps {gate} {
   return $worst
 }
 
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Worst hold slack at a gate's enable and scan enable, the worst over the loaded corners.
+proc gate_hold_ps {gate} {
+  set worst 1e30
+  foreach name {ENA SE} {
+    set pin [get_pins -quiet $gate/$name]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
 proc swap_gate_flavors {report} {
   global clock_gate_cell clock_gate_fast_cell clock_gate_late_bar clock_gate_early_bar clock_gate_enable_margin \
-    route_setup_margin
+    route_setup_margin route_hold_margin balance_tolerance clock_gate_enable_gain
   set handle [open $report w]
-  puts $handle [format "%-44s %8s %8s %8s %9s %9s  %s" gate "late" "early" "enable" "data" "" "kept"]
+  puts $handle [format "%-44s %8s %8s %8s %9s %9s %9s  %s" gate "late" "early" "enable" "data" "hold" "" "kept"]
+  set ::gate_compensations {}
   set swapped 0
   set gates [get_cells -filter "ref_name == $clock_gate_cell" *]
   set branches [gate_branches]
@@ -70,6 +93,7 @@ proc swap_gate_flavors {report} {
     set enable [gate_setup_ps $gate]
     if {$late <= $clock_gate_late_bar && $enable >= $clock_gate_enable_margin} continue
     set data [gate_data_setup_ps $gate]
+    set hold [gate_hold_ps $gate]
     unset_dont_touch $cell
     replace_cell $cell $clock_gate_fast_cell
     set after [gate_branches]
@@ -79,12 +103,22 @@ proc swap_gate_flavors {report} {
     set data_after [gate_data_setup_ps $gate]
     set keep [expr {$early_after >= -$clock_gate_early_bar && $enable_after >= min($enable, $clock_gate_enable_margin)
       && ($data_after >= $route_setup_margin || $data_after >= $data)}]
-    puts $handle [format "%-44s %+8.1f %+8.1f %8.1f %9.1f  before" $gate $late [tcl::mathfunc::min {*}$values] $enable $data]
-    puts $handle [format "%-44s %+8.1f %+8.1f %8.1f %9.1f  after   %s" "" $late_after $early_after $enable_after $data_after \
-      [expr {$keep ? "yes" : "no"}]]
-    if {$keep} {
+    # A gate swapped for its enable whose registers' data setup the swap breaks is kept where balance buffers ahead
+    # of its clock pin, added after the snapshot (compensate_gates), can bring its registers back by the shift: its
+    # clock pin is then later by the shift, so its enable gains it too, and its enable hold loses it.
+    set shift [expr {[mean_of $values] - [mean_of [dict get $after $gate]]}]
+    set compensate [expr {!$keep && $enable < $clock_gate_enable_margin && $shift > $balance_tolerance / 2.0
+      && $enable_after + $shift >= $enable + $clock_gate_enable_gain
+      && ($data_after + $shift >= $route_setup_margin || $data_after + $shift >= $data)
+      && $hold - $shift >= $route_hold_margin}]
+    puts $handle [format "%-44s %+8.1f %+8.1f %8.1f %9.1f %9.1f  before" $gate $late [tcl::mathfunc::min {*}$values] \
+      $enable $data $hold]
+    puts $handle [format "%-44s %+8.1f %+8.1f %8.1f %9.1f %9s  after   %s" "" $late_after $early_after $enable_after \
+      $data_after "" [expr {$keep ? "yes" : ($compensate ? [format "with %.1f ps of balance" $shift] : "no")}]]
+    if {$keep || $compensate} {
       incr swapped
       set branches $after
+      if {$compensate} { dict set ::gate_compensations $gate [mean_of $values] }
     } else {
       replace_cell $cell $clock_gate_cell
     }
@@ -93,4 +127,35 @@ proc swap_gate_flavors {report} {
   close $handle
   utl::info FLW 90 "$swapped clock gates to $clock_gate_fast_cell on the routed wires, listed in $report"
   return $swapped
+}
+
+# BALANCE BEHIND SWAPPED GATES
+# After the snapshot, each gate kept with compensation gets balance buffers (balance_buffer) ahead of its clock pin,
+# one at a time, until its registers' mean arrival at SS is back within balance_tolerance / 2 of where it stood
+# before the swap, or clock_gate_enable_buffers are in. The new buffers' short nets carry no parasitics until the
+# repair's extraction. The report gets a line for each gate.
+proc compensate_gates {report} {
+  global balance_buffer balance_tolerance clock_gate_enable_buffers
+  set handle [open $report a]
+  set added 0
+  dict for {gate mean} $::gate_compensations {
+    set cell [get_cells $gate]
+    unset_dont_touch $cell
+    set count 0
+    while {1} {
+      set now [mean_of [dict get [gate_branches] $gate]]
+      if {$now >= $mean - $balance_tolerance / 2.0 || $count >= $clock_gate_enable_buffers} break
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $gate/CLK] \
+        -buffer_name clkbuf_balance_gate_$added -net_name clknet_balance_gate_$added
+      incr added
+      incr count
+      detailed_placement
+    }
+    set_dont_touch $cell
+    puts $handle [format "%-44s %d balance buffers ahead of the clock pin: registers' mean %+.1f ps, %+.1f ps before the swap; enable %.1f ps, data %.1f ps, hold %.1f ps" \
+      $gate $count $now $mean [gate_setup_ps $gate] [gate_data_setup_ps $gate] [gate_hold_ps $gate]]
+  }
+  close $handle
+  utl::info FLW 93 "$added balance buffers ahead of [dict size $::gate_compensations] clock gates swapped for their enables"
+  return $added
 }
