@@ -7,7 +7,7 @@ concrete failing case; the plan was fixed and the specification carries the
 fix. A second reading of the plan against the requirements added S1 to S5,
 and the first top clock tree run added S6. The review of the first full
 pass (both levels routed and run through sign-off) added C1 to C7 and moved
-the tile's outline (R12); the closure's runs added C8 to C14.
+the tile's outline (R12); the closure's runs added C8 to C16.
 The last column names the bench run or flow run that covers the finding; a
 finding stays open until that run passes.
 
@@ -331,3 +331,39 @@ finding stays open until that run passes.
        ``92a2d35`` (IR VDD 1.72%, VSS 1.23% at full load, run after the
        tile's run).
      - top ``logs/8_grt.log``; sign-off ``grid`` and ``ir``
+   * - C15
+     - The tree stage put each SRAM's clock buffer at the tree pin it taps.
+       Three of them tapped a register's clock pin in the 5 um strip of
+       rows between ``g_pe[4]``'s memories and the die's east edge, and
+       ``make ir-maps`` at 1.25 x full load read 19.3 mV (2.76%) of VDD
+       drop there, against at most 7.4 mV (1.06%) between x = 10 and 308
+       um, so the levels' VDD sum was 3.36% against 3% (``make signoff``
+       of commit ``92a2d35``). Moving the buffer alone does not serve:
+       legalization took it from a point on the memory back to the strip.
+     - serious
+     - The tree stage takes no tap within 12 um of the core's edges and
+       keeps relays and delay buffers inside the same bound. On the scan
+       database of that build, the tree stage's database reads 1.45% VDD
+       and 1.38% VSS at 1.25 x full load (placement parasitics, the
+       build's activity) against 2.77% and 2.01% from the old rule.
+     - ``make ir-maps``
+   * - C16
+     - ``rst_n`` reaches ``u_bist.u_fail_gate``'s enable at SS after 10
+       cells, and the gate's clock pin stands a subtree ahead of its
+       registers (453.5 ps against their mean of 628.8 ps): -16.6 ps at
+       sign-off. The gate's fast flavor has a shorter enable setup time,
+       but brings its registers earlier; they also take ``rst_n`` and so
+       stand under the port skew bar, and their data setup went from
+       +9.9 to -19.5 ps, so the finish stage rejected the swap (same
+       build).
+     - serious
+     - The finish stage keeps such a swap where balance buffers ahead of
+       the gate's clock pin take its registers back to their mean: the
+       clock pin comes later by the same shift, and the enable gains it.
+       The enable's hold must keep 8 ps after the shift. On the routed
+       top of that build (scratch run of the finish and ECO stages), six
+       gates took 8 buffers, and ``signoff run --only
+       slack,clocks,electrical`` read setup +14.0 ps at SS and hold
+       +4.5 ps at FF, clocks and electrical passing.
+     - sign-off ``slack``; ``make flat-timing``
+

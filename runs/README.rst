@@ -409,23 +409,50 @@ this table.
      - 0
      - 103,280 die
      - 14,210 synthesized
+   * - top_closure (scratch: finish and ECO stages of ``a368a14`` on the routed top of ``92a2d35``, 6 threads)
+     - top
+     - final, ``signoff run --only slack,clocks,electrical`` (slack fails only on the emptied pending row)
+     - +14.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 103,280 die
+     - --
+   * - make signoff of ``877d6fa`` to ``a368a14``, clean clone (both levels)
+     - tile
+     - final, sign-off (SIGNOFF PASS)
+     - +4.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 5,878.7 die
+     - 20,550 synthesized
+   * - same run
+     - top
+     - final, sign-off (SIGNOFF FAIL: slack); IR 1.08% VDD, 1.00% VSS; port skew 46.4 ps by the flow
+     - -24.5
+     - -64.3
+     - -15.9
+     - 0
+     - 0
+     - 103,280 die
+     - 14,210 synthesized
 
 Present databases
 -----------------
 
 The present databases of both levels are those of ``make signoff`` in a
-clean clone, started at commit ``e678edc`` and brought to ``92a2d35`` after
-two stops of the flow (*Top closure, partial run*, section *Clean build with
-the routed gates' fast flavor*): ``pea_tile`` on the 64.8 um outline and
-the RTL of the second freeze gives SIGNOFF PASS (figures in
-``runs/signoff.csv``), and ``pea_top``, rebuilt from synthesis on the
-routed tile's views, is routed to 0 violations and taken to GDS; its
-sign-off leaves one setup path open (-16.6 ps), and grid, ir, clocks and
-levels failed only on pending rows with nothing left under them and on the
-order of the runs. The tile outline is 64.8 x 90.72 um (1.40) and the top's
-die 318.762 x 324.000 um (*Tile outline at 1.4 to 1*). The order of the
-sign-off runs in ``make signoff`` (commit after ``92a2d35``) is not yet
-rebuilt.
+clean clone of commit ``877d6fa``, brought to ``242b242`` before the top's
+tree stage and to ``a368a14`` before its finish stage (*Top closure, partial
+run*, section *Clean build with both fixes*): ``pea_tile`` gives SIGNOFF
+PASS with the figures of the build before (``runs/signoff.csv``), and
+``pea_top``, rebuilt from synthesis on the routed tile's views, is routed to
+0 violations and taken to GDS; its sign-off fails on slack alone (setup
+-24.5 ps, hold -15.9 ps), with levels, grid, ir and clocks passing. The tile
+outline is 64.8 x 90.72 um (1.40) and the top's die 318.762 x 324.000 um
+(*Tile outline at 1.4 to 1*).
 
 Open items
 ----------
@@ -433,17 +460,19 @@ Open items
 Open items stand in ``signoff/pending`` with their figures. The bench has no
 open item (``tb/pending`` is not used).
 
-* Top setup -16.6 ps at SS on ``rst_n`` into ``u_bist.u_fail_gate``'s
-  enable (``make signoff`` of commit ``92a2d35``), tried three ways.
-* Flat timing misses setup at SS by 16.6 ps on the same path and by 3.3 ps
-  from ``u_tile_4`` into ``u_dma0.u_try_gate``'s enable; hold passes in all
-  four runs.
-* ``make ir-maps``: at 1.25 x full load the top's VDD drop is 2.76% at one
-  SRAM clock relay buffer on the die's east edge (1.06% elsewhere), and the
-  levels' VDD sum 3.36% against 3%; the tile's 0.60% and 0.59% meet its
-  share, and that row is closed.
+* Top setup -24.5 ps at SS (``link_in_valid`` into ``u_tile_0``, 7
+  endpoints) and hold -15.9 ps at FF and -8.4 ps at SS (an SRAM write data
+  input and a scan input), ``make signoff`` of commit ``a368a14``, whose
+  global route made the register tree about 32 ps later than the build
+  before; tried four ways, the fourth closing the class on the routed top
+  of ``92a2d35`` in a scratch run (setup +14.0 ps, hold +4.5 ps at
+  sign-off).
+* Flat timing fails in three of four runs on the same paths; it passed in
+  all four on the scratch top.
 * The hand-off timing check: the top's Liberty view differs from the flat
-  top by more than 8 ps at 970 port checks at SS and 47 at FF.
+  top by more than 8 ps at 957 port checks at SS and 46 at FF, the link
+  ports, where the tiles' own views differ from the flat tiles by as much.
+* ``make ir-maps`` on this build (see ``signoff/pending``).
 
 Weaknesses of the checks that are not pending rows are listed in
 *Houilles-PEA own checks*, section *Weaknesses*. What each run did not run
