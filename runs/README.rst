@@ -472,7 +472,6 @@ open item (``tb/pending`` is not used).
 * The hand-off timing check: the top's Liberty view differs from the flat
   top by more than 8 ps at 957 port checks at SS and 46 at FF, the link
   ports, where the tiles' own views differ from the flat tiles by as much.
-* ``make ir-maps`` on this build (see ``signoff/pending``).
 
 Weaknesses of the checks that are not pending rows are listed in
 *Houilles-PEA own checks*, section *Weaknesses*. What each run did not run
