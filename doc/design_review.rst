@@ -7,7 +7,7 @@ concrete failing case; the plan was fixed and the specification carries the
 fix. A second reading of the plan against the requirements added S1 to S5,
 and the first top clock tree run added S6. The review of the first full
 pass (both levels routed and run through sign-off) added C1 to C7 and moved
-the tile's outline (R12); the closure's runs added C8 to C19.
+the tile's outline (R12); the closure's runs added C8 to C20.
 The last column names the bench run or flow run that covers the finding; a
 finding stays open until that run passes.
 
@@ -424,3 +424,26 @@ finding stays open until that run passes.
        ``signoff run --only slack,clocks,electrical``, and flat timing
        passed at SS and FF in the functional mode (+11.0 ps flat).
      - sign-off ``slack``
+   * - C20
+     - The tile's timing views, which the top is built and handed off on,
+       differ from the flat tiles on the tiles' ports. The tile's SDC keeps
+       its ``BUFx2_ASAP7_75t_R`` driver on every data input where the views
+       are written, so an input arc carries part of a driver that the top's
+       own buffer already gives, and the views are written from an ideal
+       clock edge at the tile's pin, where the top's tree brings about 45 ps
+       at SS. On ``link_in_data`` the top on the tiles' views reads setup
+       34.4 ps worse and hold 31.0 ps better than the flat top at SS (build
+       of ``be65da6``). Each view also holds one delay per output, the
+       latest, so the hold side of an output with earlier paths is
+       optimistic (``link_out_valid``, 91.7 ps at FF on the top's view).
+     - serious
+     - Open. Scratch views without the input drivers and with the clock's
+       transition bring ``link_in_data`` to -8.7 ps (setup) and +13.0 ps
+       (hold) of the flat top at SS, -3.4 and +4.5 ps at FF, and move the
+       outputs' hold further off (*Hand-off views of the
+       final databases*, section *Tile views against the flat tiles, and a
+       top view written flat*). The fix needs those views and a minimum
+       side for outputs in the flow, and a full rebuild of the top. The
+       flat top stays the reference for sign-off: ``make flat-timing`` and
+       the ECO's 25 ps margin (C19) cover the difference.
+     - ``make handoff-check`` (``handoff-timing`` pending)

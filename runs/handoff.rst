@@ -88,3 +88,130 @@ The tile's views were not held against the flat tile port by port. They are
 the views that the top was built and signed off with (the hand-off session
 wrote them again byte for byte), and ``make flat-timing`` compares them in
 place.
+
+Tile views against the flat tiles, and a top view written flat
+--------------------------------------------------------------
+
+Scratch sessions on the hand-off views and final databases of ``make
+signoff`` brought to commit ``be65da6`` (the flow of ``5476a60``), with
+modified copies of ``flow/handoff`` that were not kept. They look for the
+cause of the link and scan port misses and try one fix.
+
+One path, ``link_in_data[245]`` into ``u_tile_0/link_out_data[245]`` at SS
+without derates, gives a setup slack of 283.9 ps on the flat top and
+249.5 ps on the top timed with the tiles' views. The tile's view holds a
+setup arc of -135.0 ps and a hold arc of +166.6 ps from that pin to ``clk``.
+Flat, the tile's clock needs 246.2 ps from the top's last balance buffer to
+the register; the tile's own session, which writes the view from an ideal
+(0 ps) edge at the tile's pin, needs 222.1 ps. The tile's first clock buffer
+alone takes 35.2 ps flat, where the top's tree brings a 46.8 ps transition
+to it, and 27.9 ps in the tile's session. A tile view written with a 44 ps
+transition on ``clk`` moved both arcs by 11.9 ps (-146.9 and +178.5 ps).
+On that view the top reads a setup slack of 261.4 ps and a hold slack of
+172.8 ps at the port, against 283.9 and 153.6 ps flat: a third of the
+difference is the clock's transition, and 22.5 and 19.2 ps remain.
+
+Most of the rest is the tile's input driver. The tile's SDC leaves only the
+clock port's driver out where views are written, and keeps
+``BUFx2_ASAP7_75t_R`` on every data input. In the tile's session with the
+44 ps clock transition, the path gives -159.3 ps (44.2 ps of data from the
+pin, 29.9 ps of setup, 233.4 ps of clock) without the driver's 28.2 ps and
+-131.1 ps with it; the view's -146.9 ps lies between the two, so the view
+carries part of a driver that the top's own buffer already gives. Neither
+``set_drive 0`` nor ``set_input_transition`` on the inputs took the driver
+out in that session (the arc stayed at -146.9 ps). Without it, about 10 ps
+would be left: the top's wire into the tile and the transition at its first
+buffer (46.8 ps flat).
+
+``link_out_valid`` leaves the top through an AND of a tile register and a
+top register. ``write_timing_model`` writes one delay for each output arc,
+that of the latest path (539.4 ps at FF into 1.44 fF). The earliest path,
+from ``u_tile_7``, arrives at 446.5 ps, and the check reads the view's hold
+slack at that port 91.7 ps above the flat top's at FF (+144.8 ps at SS). A second view for the minimum side, read
+with ``read_liberty -min``, would carry it.
+
+The top's view was also written from the flat top, its own and the tiles'
+netlists with their SPEF, so that it would not inherit the tiles' views:
+
+* In ``sta`` 3.1.0, the hand-off check's own tool, the view's arcs from top
+  inputs to top registers came out the same as before (``dma0_req_addr[0]``:
+  -410.5 and +471.2 ps), but each input pin's capacitance took in the SDC's
+  ``set_load`` (``bc_valid`` 5.64 fF against 0.64 fF) and each output arc
+  its load (``dma0_req_ready`` 797.1 ps against 742.7 ps at 11.52 fF).
+  Reading the SPEF again after the SDC and setting the port loads to 0
+  before ``write_timing_model`` changed neither. The check then missed at
+  1,934 port checks at SS and 1,756 at FF, by 11 to 35 ps on every port.
+* In OpenROAD, ``link_design pea_top`` flattens the tiles and the top's SPEF
+  can't name the tiles' pins (STA-1647 over 1,000 times); with ``-hier`` the
+  SPEF is read without a warning, but the top's part of each net into a tile
+  is lost: the last balance buffer before ``u_tile_0/clk`` drives 1.7 fF,
+  against 9.5 fF in ``sta``.
+
+The tile's views were then written again from the tile's final database
+without drivers on the data inputs (the SDC's ``set_driving_cell`` on them
+left out where views are written, as for the clock), with input and clock
+transitions of 55 and 45 ps at SS, near those of the flat top's path into
+``u_tile_0`` (57.6 and 46.8 ps), and of 30 and 25 ps at FF, estimates (the
+flat clock reaches ``u_tile_7`` with 20.4 ps at FF).
+The top timed on them against the flat top, without derates, worst of each
+port group (ps; groups within 0.5 ps in both runs left out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Ports, check
+     - SS, views of the build
+     - SS, new views
+     - FF, views of the build
+     - FF, new views
+   * - ``link_in_data`` setup
+     - -34.4
+     - -8.7
+     - -12.4
+     - -3.4
+   * - ``link_in_data`` hold
+     - +31.0
+     - +13.0
+     - +11.9
+     - +4.5
+   * - ``link_out_data`` setup
+     - +11.3
+     - -9.5
+     - +3.8
+     - -5.6
+   * - ``link_out_data`` hold
+     - +15.1
+     - +27.1
+     - +10.2
+     - +15.1
+   * - ``link_out_valid`` hold
+     - +0.4
+     - +13.3
+     - +2.8
+     - +8.3
+   * - ``scan_in`` setup
+     - +14.3
+     - +16.1
+     - +22.4
+     - +21.9
+   * - ``scan_in`` hold
+     - -18.7
+     - -16.9
+     - -19.5
+     - -18.4
+
+The inputs into the tiles come closer: ``link_in_data`` to 8.7 ps (setup)
+and 13.0 ps (hold) at SS, 3.4 and 4.5 ps at FF. The
+tiles' outputs move the other way: their clock-to-output arcs are later
+with the real clock transition, and a view holds one (latest) delay for
+each, so the hold side of ``link_out_data`` grows. ``scan_in`` does not
+move and was not traced.
+
+Neither is kept. The remedy that the figures point to is in the flow: write
+the tiles' views without drivers on their data inputs and with the clock
+transition that the top's tree delivers at their pins, as the top's views
+already are for its own inputs; give every view a minimum side for its
+outputs, read with ``read_liberty -min``; and trace ``scan_in``. The first changes the views that the top is built on, so it needs
+a full rebuild; neither was made in this build. ``handoff-timing`` stays in
+``signoff/pending``.
