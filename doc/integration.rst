@@ -10,18 +10,15 @@ core runs on ``clk`` at 800 MHz, the ring on ``clk_ring`` at 100 MHz. The
 behaviour at the ports is specified in *Houilles-PEA interface*, and the
 design in *Houilles-PEA specification*.
 
-Both levels give SIGNOFF PASS in ``make signoff`` in a clean clone brought
-to commit ``be65da6`` (top: setup +11.3 ps at SS, hold +5.0 ps at FF, port
-skew 41.3 ps, IR drop 1.19% VDD and 1.00% VSS at full load, 223.12 mW),
-with ``signoff run --release`` passing at both levels on that build. It is
-not yet a release build: release 1.0 is the uninterrupted clean build of
-one commit, which has not been run (see `Open items`_). The other figures in
-these notes come, where a table or sentence says so, from the final
-databases of ``make signoff`` of commit ``92a2d35`` in a clean clone, and
-have not been measured again on the newer build. Figures marked
-*pre-closure* come from the earlier top of commit ``f1edcee``. Budgets,
-loads and the memories' stated power are inputs of the design and do not
-change with the build.
+Both levels give SIGNOFF PASS in the release build, ``make signoff`` of
+commit ``5476a60`` in a clean clone (top: setup +11.3 ps at SS, hold +5.0 ps
+at FF, port skew 41.3 ps, IR drop 1.19% VDD and 1.00% VSS at full load,
+223.12 mW), with ``signoff run --release`` passing at both levels on that
+build; release 1.0 is tagged ``v1.0``. The hand-off timing check is open
+(see `Open items`_). The measured figures in these notes come from the
+release build unless a sentence names another run. Budgets, loads and the
+memories' stated power are inputs of the design and do not change with the
+build.
 
 Build
 -----
@@ -114,17 +111,18 @@ Some properties of the views matter at integration:
 Outline and pins
 ----------------
 
-The die is 327.402 x 322.380 um with its origin at the lower left corner.
-The tile is 67.0 x 89.91 um. Every signal pin of the top lies on the west or
+The die is 318.762 x 324.000 um with its origin at the lower left corner.
+The tile is 64.8 x 90.72 um. The figures of this section are those of the
+release build's abstract. Every signal pin of the top lies on the west or
 east edge, 0.192 um deep, and no pin lies on the north or south edge.
 
 .. image:: images/pea_tile_routed.png
    :width: 300
-   :alt: Routed pea_tile, 67.0 x 89.91 um, routing layers M2 to M6
+   :alt: Routed pea_tile, 64.8 x 90.72 um, routing layers M2 to M6
 
 The routed tile (``make pea_tile-finish``, drawn from
-``build/pea_tile/final.gds`` by ``flow/scripts/gds_picture.py``) is of
-commit ``f1edcee``.
+``build/pea_tile/final.gds`` by ``flow/scripts/gds_picture.py``) is that of
+the release build, ``make signoff`` of commit ``5476a60``.
 
 .. list-table:: Top pins, by edge from south to north (``build/handoff/pea_top/pea_top.lef``)
    :header-rows: 1
@@ -138,43 +136,43 @@ commit ``f1edcee``.
      - M6
      - ``link_out_valid``, ``link_out_data[287:0]``, at the heights of tile
        7's link pins
-     - 12.8 to 99.7
+     - 12.8 to 100.6
    * - west
      - M4
      - ``scan_out[7:0]``, ``flag_ready``, ``flag_valid``, ``flag_data[31:0]``
-     - 104.2 to 159.5
+     - 105.1 to 160.3
    * - west
      - M4
      - ``clk``, at the centre band
-     - 161.1
+     - 162.0
    * - west
      - M4
      - ``rst_n``, ``bc_valid``, ``bc_mask[7:0]``, ``bc_op[31:0]``,
        ``scan_en``, ``test_mode``, ``scan_in[7:0]``
-     - 162.7 to 218.3
+     - 163.5 to 219.1
    * - west
      - M6
      - ``link_in_data[287:0]``, ``link_rst_n``, ``link_in_valid``, at the
        heights of tile 0's link pins
-     - 222.6 to 309.5
+     - 223.4 to 311.2
    * - east
      - M4
      - DMA channel 1: ``dma1_rsp_rdata``, ``dma1_rsp_ready``,
        ``dma1_rsp_valid``, ``dma1_req_wdata``, ``dma1_req_addr``,
        ``dma1_req_write``, ``dma1_req_ready``, ``dma1_req_valid``
-     - 103.7 to 156.0
+     - 104.6 to 156.8
    * - east
      - M4
      - ``scan_ring_in``, ``ring_rst_n``, ``ring_shift``, ``ring_capture``,
        ``ring_update``, ``ring_si``, ``ring_so``, ``clk_ring``,
        ``scan_ring_out``
-     - 157.6 to 164.7
+     - 158.5 to 165.6
    * - east
      - M4
      - DMA channel 0: ``dma0_req_valid``, ``dma0_req_ready``,
        ``dma0_req_write``, ``dma0_req_addr``, ``dma0_req_wdata``,
        ``dma0_rsp_valid``, ``dma0_rsp_ready``, ``dma0_rsp_rdata``
-     - 166.3 to 218.7
+     - 167.1 to 219.5
 
 The west edge holds 674 pins and the east edge 299. The link pins sit on
 M6 because they face the tiles' own M6 link pins across the west strip. The
@@ -200,13 +198,13 @@ The block was analysed with VDD and VSS bumps over the whole die
      - Pitch
      - Footprint
    * - VDD
-     - 42 (7 x 6)
-     - x = 13.701 + 50 i, y = 23.690 + 50 j
+     - 36 (6 x 6)
+     - x = 21.881 + 50 i, y = 24.500 + 50 j
      - 50 um
      - 16 x 16 um
    * - VSS
      - 36 (6 x 6)
-     - x = 38.701 + 50 i, y = 48.690 + 50 j
+     - x = 46.881 + 50 i, y = 49.500 + 50 j
      - 50 um
      - 16 x 16 um
 
@@ -357,8 +355,9 @@ the top's 1,120 registers, the eight tiles' clock pins and the 24 SRAM
 clocks. ``clk_ring`` enters at the east edge and feeds the ring's 114
 registers. The insertion delays below are measured from an ideal edge at the
 port to the top's own registers, midway between early and late arrival with
-the 5% derates (the views sessions of ``make handoff`` in ``make signoff``
-of commit ``92a2d35``, in ``pea_top_CORNER_clocks.txt``). Tiles and SRAMs
+the 5% derates (the views sessions of ``make handoff`` in the release
+build, ``make signoff`` of commit ``5476a60``, in
+``pea_top_CORNER_clocks.txt``). Tiles and SRAMs
 are left out, as in the port budgets' reference. The views are written
 without a driving cell on the clock ports, so their means lie below the
 flow's, which puts the SDC's ``BUFx2_ASAP7_75t_R`` on them.
@@ -377,69 +376,70 @@ flow's, which puts the SDC's ``BUFx2_ASAP7_75t_R`` on them.
      - Reference, no derate
    * - ``clk``
      - SS
-     - 566.8
-     - 610.1
-     - 662.9
-     - 96.1
-     - 52.9
-     - 569.3 to 647.7
-     - 599.3 to 616.9
+     - 565.8
+     - 611.1
+     - 650.0
+     - 84.2
+     - 45.3
+     - 569.4 to 652.7
+     - 599.4 to 621.7
    * - ``clk``
      - TT
-     - 423.1
-     - 460.6
-     - 514.0
-     - 90.9
-     - 53.4
-     - 428.9 to 492.4
-     - 451.4 to 468.9
+     - 420.3
+     - 461.4
+     - 501.3
+     - 81.0
+     - 41.1
+     - 430.8 to 492.3
+     - 453.5 to 468.9
    * - ``clk``
      - FF
-     - 341.1
-     - 377.7
-     - 429.8
-     - 88.7
-     - 52.1
-     - 352.6 to 403.1
-     - 371.2 to 383.9
+     - 336.6
+     - 377.9
+     - 417.6
+     - 81.1
+     - 41.3
+     - 351.9 to 403.9
+     - 370.4 to 384.7
    * - ``clk_ring``
      - SS
-     - 194.4
-     - 204.0
-     - 227.2
-     - 32.8
-     - 23.2
-     - 191.9 to 218.5
-     - 202.0 to 208.1
+     - 188.1
+     - 197.2
+     - 217.5
+     - 29.4
+     - 20.3
+     - 184.0 to 208.4
+     - 193.7 to 198.5
    * - ``clk_ring``
      - TT
-     - 154.3
-     - 162.3
-     - 183.3
-     - 28.9
-     - 20.9
-     - 150.9 to 172.1
-     - 158.9 to 163.9
+     - 148.7
+     - 155.9
+     - 174.4
+     - 25.7
+     - 18.5
+     - 145.5 to 164.9
+     - 153.2 to 157.0
    * - ``clk_ring``
      - FF
-     - 131.0
-     - 138.3
-     - 157.7
-     - 26.6
-     - 19.4
-     - 130.2 to 148.3
-     - 137.1 to 141.2
+     - 125.7
+     - 131.9
+     - 149.4
+     - 23.6
+     - 17.4
+     - 124.1 to 141.0
+     - 130.6 to 134.3
 
 Port skew is the largest distance of a register from the mean. Every
 register counts as a port register, because ``scan_en`` reaches them all.
 Sign-off measures the same skew with the BUFx2 driver on the port and with
 its own extraction, and found no port register over the bar of 62.5 ps (5%
-of the period) in the top's sign-off run of commit ``92a2d35``. With that
-driver the flow's extraction gives port skew 52.9 ps at SS, 53.4 ps at TT
-and 52.1 ps at FF, and mean ``clk`` arrivals of 628.8, 472.3 and 385.4 ps
+of the period) in the top's sign-off run of the release build (41.3 ps at
+SS). With that driver the flow's extraction gives port skew 45.3 ps at SS,
+41.1 ps at TT and 41.3 ps at FF, and mean ``clk`` arrivals of 629.8, 473.0
+and 385.6 ps
 (``build/pea_top/reports/final_clock.txt``, same build). The Liberty view gives the whole
 tree, SRAMs and tiles included, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pins: 249.3 and 672.0 ps for a rising
+``max_clock_tree_path`` on its clock pins: 482.6 and 671.0 ps for a rising
 ``clk`` at SS (the SS view of the same build).
 
 The chip's tree must give the block:
@@ -507,7 +507,7 @@ with 250 ps of the 1.25 ns cycle from outside, on ``clk`` and on
 included, within one core cycle. The shift clock is ``clk`` at
 10 ns (100 MHz), and ``clk_ring`` stays at 10 ns.
 
-.. list-table:: Scan chains (``make pea_top-scan-sim`` on the final netlist of commit ``92a2d35``)
+.. list-table:: Scan chains (``make pea_top-scan-sim`` on the final netlist of the release build)
    :header-rows: 1
 
    * - Chains
@@ -529,8 +529,8 @@ included, within one core cycle. The shift clock is ``clk`` at
 Each core chain runs through its chain in all eight tiles (374 or 375 flops
 each) and then through a region of the top's own flops. ``make
 pea_top-scan-sim TOP_SCAN_NETLIST=build/pea_top/final.v`` shifted a flush
-and a pattern through all nine chains of the final netlist in ``make
-signoff`` of commit ``92a2d35`` (chains 0 to 7: 3,140, 3,140, 3,142, 3,139,
+and a pattern through all nine chains of the final netlist in the release
+build, ``make signoff`` of commit ``5476a60`` (chains 0 to 7: 3,140, 3,140, 3,142, 3,139,
 3,132, 3,140, 3,132 and 3,139 flops, 0 wrong bits of 1,024 each), and its
 run with chain 3 cut failed as it must.
 
@@ -579,7 +579,7 @@ read through the 40-bit ring register on ``clk_ring``. The sequence that
 
 A clean run reads ``a000000005``. With bit 17 of word 90 of PE 5's bank 1
 held at 0 the run reads ``a010000005`` (``make bist-ring bist-ring-bad`` on
-the final netlists of both levels, commit ``f1edcee``). BIST leaves every
+the final netlists of both levels in the release build). BIST leaves every
 word of every macro at zero, so the memories' contents are lost.
 
 Power
@@ -591,7 +591,7 @@ times full-load power (2.4% at full load) is shared between the levels, since
 their drops add: the tile keeps 0.5% of the supply and the top 1.9% at full
 load. The chip's own drop from its bumps outward comes on top.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop (release build, ``make signoff`` of commit ``5476a60``)
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -602,34 +602,31 @@ load. The chip's own drop from its bumps outward comes on top.
    * - tile, full load, sign-off (share 0.5%)
      - 0.25%
      - 0.25%
-     - ``signoff run signoff/pea_tile.toml`` in ``make signoff`` of commit
-       ``92a2d35``
+     - ``signoff run signoff/pea_tile.toml --record``
    * - top, full load, sign-off (share 1.9%)
-     - 1.72%
-     - 1.23%
-     - ``signoff run signoff/pea_top.toml --only power,ir``, same build
+     - 1.19%
+     - 1.00%
+     - ``signoff run signoff/pea_top.toml --record``
    * - tile, 1.25 x full load (share 0.625%)
      - 0.60%
      - 0.59%
-     - ``make ir-maps`` in ``make signoff`` of commit ``92a2d35``
+     - ``make ir-maps``
    * - top, 1.25 x full load (share 2.375%)
-     - 2.76% (over)
-     - 1.94%
+     - 1.48%
+     - 1.24%
      - same run
    * - sum of the levels, 1.25 x full load (limit 3%)
-     - 3.36% (over)
-     - 2.53%
+     - 2.08%
+     - 1.83%
      - same run
 
-The top's VDD drop at 1.25 x full load peaks at one SRAM clock relay buffer
-placed on the die's east edge (``sram_clock_buffer_10`` at x = 317.0 um of
-318.8 um, 19.3 mV); between x = 10 and 308 um its worst is 7.4 mV (1.06%).
-How far the buffer stands from the nearest strap was not measured (see
-`Open items`_).
+Sign-off puts the top's worst VDD drop at ``wire13427`` (317.52, 151.47 um),
+on the east edge beside ``g_pe[4]``'s memories, and its worst VSS drop at
+``g_pe[0].u_bank0.u_ram``. The maps are in *Houilles-PEA power*.
 
 Power at TT by workload, from gate-level activity of the bench's runs on the
-final netlists with extracted wires (``make power-ratios``, commit
-``f1edcee``, pre-closure):
+final netlists with extracted wires (``make power-ratios`` in the release
+build):
 
 .. list-table::
    :header-rows: 1
@@ -639,17 +636,17 @@ final netlists with extracted wires (``make power-ratios``, commit
      - Memories (mW)
      - Total (mW)
    * - full load (every slot, both DMA channels, the link)
-     - 91.79
+     - 92.67
      - 59.50
-     - 151.29
+     - 152.17
    * - partial load (four PEs masked, load and ALU slots, DMA)
-     - 19.79
+     - 20.52
      - 27.70
-     - 47.49
+     - 48.22
    * - idle
-     - 6.59
+     - 7.09
      - 2.80
-     - 9.39
+     - 9.89
 
 The memories' power in this table comes from their stated figures, weighted
 by each memory's enable duty in the run, and the IR analysis counts every
@@ -671,7 +668,9 @@ memory at its enabled figure:
      - 3.5
      - 0.15
 
-The top's sign-off run reads 163.8 mW on its own workload activity. The
+The top's sign-off run reads 223.12 mW in the workload's full-load window,
+counting each tile at the 10.81 mW of the tile's own run and each memory at
+its Liberty power plus its stated enabled figure. The
 workloads, the ratios against their targets and the method are in
 *Houilles-PEA power*.
 
@@ -680,9 +679,8 @@ Hand-off checks
 
 ``make handoff-check`` runs two checks on the views in ``build/handoff/``,
 and ``make handoff-check-bad`` plants one fault in a copy of each view, which
-the check must name. All three ran at commit ``a35af49`` on the views of the
-present databases (``make handoff-check-lef``, ``make -k
-handoff-check-timing`` and ``make handoff-check-bad``).
+the check must name. All three ran in the release build, ``make signoff``
+of commit ``5476a60`` (``make -k handoff handoff-check handoff-check-bad``).
 
 LEF against GDS and floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -741,11 +739,12 @@ every port. Without derates, the view must give the flat top's slack within
 keeps for the difference between its own estimates and extraction, so the
 view's error at a port stays below what the flow allows for its own.
 
-At SS the check fails at 1,005 of 1,940 port checks. The worst differences
-by interface, view less flat, with the top on the tiles' views less flat
-beside them:
+In the release build (``make handoff-check`` in ``make signoff`` of commit
+``5476a60``) the check fails at 885 of 1,940 port checks at SS and at 39 at
+FF. The worst differences by interface at SS, view less flat, with the top
+on the tiles' views less flat beside them:
 
-.. list-table:: View against flat top at SS, without derates (ps, pre-closure)
+.. list-table:: View against flat top at SS, without derates (ps, release build)
    :header-rows: 1
    :widths: 30 12 12 12 12 22
 
@@ -756,113 +755,114 @@ beside them:
      - Hold, tiles' views
      - Over 8 ps
    * - broadcast, ``rst_n``
-     - -2.4
+     - +1.0
      - 0.0
-     - +5.7
+     - +2.9
      - 0.0
      - none
    * - flags
-     - +5.9
+     - +1.9
      - 0.0
-     - +5.7
+     - +4.6
      - 0.0
      - none
    * - DMA requests but write data, DMA responses
-     - +5.6
+     - +3.2
      - 0.0
-     - +7.0
+     - +7.2
      - 0.0
      - none
    * - DMA write data
-     - -15.0
+     - +1.0
      - 0.0
-     - +20.6
+     - +3.1
      - 0.0
-     - 16 setup, 57 hold
+     - none
    * - ring, ring scan chain
-     - +3.4
+     - +4.3
      - 0.0
-     - +7.4
+     - +4.5
      - 0.0
      - none
    * - ``link_in_*``, ``link_rst_n``
-     - -18.3
-     - -19.6
-     - +22.2
-     - +20.4
-     - 287 setup, 289 hold
+     - -33.4
+     - -34.4
+     - +32.6
+     - +31.0
+     - 289 setup, 289 hold
    * - ``link_out_data``
-     - +13.2
-     - +11.2
-     - -9.6
-     - +24.8
-     - 283 setup, 44 hold
+     - +12.9
+     - +11.3
+     - -8.6
+     - +7.9
+     - 285 setup, 8 hold
    * - ``link_out_valid``
-     - +2.4
+     - +0.8
      - 0.0
-     - +71.3
-     - +0.5
+     - +144.8
+     - +0.4
      - hold
    * - ``scan_in``, ``scan_en``
-     - +70.3
-     - +69.6
-     - -56.7
-     - -59.8
-     - 9 setup, 8 hold
+     - +15.0
+     - +14.3
+     - -16.9
+     - -18.7
+     - 7 setup, 3 hold
    * - ``scan_out``
-     - +21.1
+     - +6.4
      - 0.0
-     - -20.5
+     - +11.8
      - 0.0
-     - 6 setup, 5 hold
+     - 3 hold
 
 A positive difference means that the view is optimistic. The misses have
-four causes, which the table separates:
+three causes, which the table separates:
 
-* **The tiles' own views.** Where the column for the tiles' views carries
-  the same difference, the path runs through a tile, and the tile's Liberty
-  view, which the top's view is built on, already differs from the flat tile
-  by that much. This is the case for the link, the scan inputs and
-  ``scan_en``. The top's own flow and sign-off time the tiles with the same
-  views, so their port figures carry the same difference.
-* **Long nets behind an input.** 50 of the 128 DMA write data inputs carry
-  15 to 26 fF inside the block (the view's pin capacitance), where 362 of
-  the other 378 data inputs carry under 4 fF. The view lumps that capacitance at the pin, where the SDC's
-  driver sees all of it, while in the routed net its resistance shields
-  part of it. The view is up to 15 ps pessimistic in setup and up to 21 ps
-  optimistic in hold there.
+* **The tiles' own views** (design review C20). Where the column for the
+  tiles' views carries the same difference, the path runs through a tile,
+  and the tile's Liberty view, which the top's view is built on, already
+  differs from the flat tile by that much: the link, the scan inputs and
+  ``scan_en``. The tile's views keep part of the driver that the tile's SDC
+  puts on its data inputs, and start from an ideal clock edge at the tile's
+  pin where the top's tree brings about 45 ps at SS. The top's own flow and
+  sign-off time the tiles with the same views, so their port figures carry
+  the same difference; ``make flat-timing`` and the ECO's margin cover it
+  for sign-off.
+* **One clock-to-output delay for each output.** A view carries the latest
+  path only, so an output with an earlier path has optimistic hold in the
+  view. ``link_out_valid`` leaves through an AND of a top register and a
+  register of tile 7, whose path arrives 144.8 ps before the latest at SS
+  (91.7 ps at FF).
 * **Long wires behind an output.** The scan outputs leave from the last
-  flop of each chain, some of which lie at the east edge (``scan_out[7]``
-  is driven from ``dma0_rsp_rdata[38]``, 221 ps of wire away at SS). The
-  view's clock-to-output table against load cannot follow such a wire.
-* **One clock-to-output delay for each output.** The view carries the
-  latest path only, so an output with an earlier path has optimistic hold in
-  the view. ``link_out_valid`` leaves from ``link_open`` at the latest and
-  from tile 7 at the earliest, 71 ps before.
+  flop of each chain, some of which lie at the far edge from their pin. The
+  view's clock-to-output table against load cannot follow such a wire
+  (``scan_out`` hold +11.8 ps at SS).
+
+The DMA write data, which missed by up to 21 ps in hold before the closure
+(50 of its inputs then carried 15 to 26 fF inside the block), now lie within
+3.1 ps.
 
 With the SDC's derates applied to the view, as a chip run would apply its
-own, the view's setup slack is up to 118 ps optimistic at ``scan_in[1]``
-and its hold up to 84 ps off at ``scan_out[7]``, because the view's
-setup and hold values carry no derate of the paths and clock tree inside
-the block.
+own, the view's setup slack is up to 59.1 ps off at ``scan_in[2]`` and its
+hold up to 75.5 ps off at ``link_out_valid`` at SS (48.2 and 48.7 ps at FF),
+because the view's setup and hold values carry no derate of the paths and
+clock tree inside the block.
 
-At FF the check fails at 90 of 1,940 port checks: 59 at the DMA write data
-inputs (setup -11.8 ps, hold +12.4 ps at worst), 29 at the scan inputs and
-outputs and ``scan_en`` (up to 48 ps), one ``flag_data`` output in setup
-(+8.7 ps) and ``link_out_valid`` in hold (+42.0 ps). The link ports agree
-within 7.5 ps at FF, where the tiles' views are closer to the flat tile.
-The misses stand in ``signoff/pending`` (``handoff-timing``).
+At FF the check fails at 39 port checks: 22 at ``link_in_data`` (setup
+-12.1 ps, hold +12.4 ps at worst), 16 at ``scan_in`` (setup +22.4 ps, hold
+-18.9 ps) and ``link_out_valid`` in hold (+91.7 ps). The misses stand in
+``signoff/pending`` (``handoff-timing``).
 
 For integration this means:
 
 * The chip's sign-off of the block's interfaces must use the hand-off
-  netlist with its SPEF and the SDC, not the Liberty view, for the link,
-  the scan ports, ``scan_en`` and the DMA write data.
-* Hold at ``link_out_valid`` and the DMA write data inputs must not be
-  judged on the view.
+  netlists of both levels with their SPEF and the SDC, not the Liberty
+  view, for the link, the scan ports and ``scan_en``.
+* Hold at ``link_out_valid`` and ``scan_out`` must not be judged on the
+  view.
 * The view serves the chip's floorplanning, synthesis and first timing.
-  Its other ports are within 8 ps of the flat top at SS and within 8.7 ps
-  at FF.
+  Its other ports are within 8 ps of the flat top at SS and FF (7.2 ps at
+  worst, DMA responses' hold at SS).
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -876,11 +876,11 @@ to fail on its copy and name the fault:
 * the top's abstract with ``dma0_req_valid`` on M5:
   ``FAIL pin dma0_req_valid is on M5, not M4``,
 * the top's SS view with the clock-to-output delay of ``flag_valid`` 20 ps
-  later: ``FAIL setup at flag_valid: view 483.8 ps, flat 502.9 ps, -19.1 ps``.
-  The good view is within 0.9 ps there.
+  later: ``FAIL setup at flag_valid: view 452.6 ps, flat 471.9 ps, -19.2 ps``.
+  The good view is within 0.8 ps there.
 
-All three failed as planted (``make handoff-check-bad`` at commit
-``a35af49``).
+All three failed as planted (``make handoff-check-bad`` in the release
+build).
 
 Estimates
 ---------
@@ -900,9 +900,7 @@ These stand in ``signoff/pending`` with their figures, or in the README's
 status.
 
 * The top's Liberty view misses the flat top by more than 8 ps at 885 port
-  checks at SS and 39 at FF, all on the link and scan ports, where the
-  tiles' views carry no derate on the tiles' own clock trees and logic
-  (see `Hand-off checks`_; build brought to ``be65da6``). Budgets on those
-  ports should be read from the flat model until this closes.
-* Release 1.0 awaits an uninterrupted clean ``make signoff`` of the release
-  commit; the passing build above was brought forward while it ran.
+  checks at SS and 39 at FF in the release build, all on the link and scan
+  ports, where the tiles' own views differ from the flat tiles (design
+  review C20; see `Hand-off checks`_). Budgets on those ports should be
+  read from the flat model until this closes.

@@ -6,9 +6,8 @@ logic. We measure it at TT (0.7 V, 25 C) on the final netlists with
 extracted wires, in the three workloads of the testbench that the
 *Houilles-PEA specification* defines under *Power workloads*: full load,
 idle and partial load. The figures below are those of the final tile and
-top of ``make signoff`` of commit ``92a2d35`` in a clean clone (tile SIGNOFF
-PASS; top routed, its sign-off open on one setup path). No release build has
-been made.
+top of the release build, ``make signoff`` of commit ``5476a60`` in a clean
+clone (SIGNOFF PASS at both levels; *Runs*, section *Release build*).
 
 Method
 ------
@@ -100,28 +99,28 @@ Top level
      - Total (estimate)
    * - full load
      - 86.27
-     - 6.35
-     - 92.62
+     - 6.40
+     - 92.67
      - 59.50
-     - 152.12
+     - 152.17
    * - idle
      - 4.96
-     - 2.09
-     - 7.05
+     - 2.13
+     - 7.09
      - 2.80
-     - 9.85
+     - 9.89
    * - partial
      - 15.68
-     - 4.80
-     - 20.48
+     - 4.84
+     - 20.52
      - 27.70
-     - 48.18
+     - 48.22
 
 The top's own cells are low in this table. About 12,000 input pins of the
 top's cells read no activity from our VCD although it carries their
 transitions, so their internal power is missing. Sign-off's activity in the
 same window gave the top's own cells 10.66 mW at full load on the top of
-commit ``f1edcee``, against 6.18 mW in our figure of that build (6.35 mW in
+commit ``f1edcee``, against 6.18 mW in our figure of that build (6.40 mW in
 this one). The targets held either way there: with 10.66 mW at full load and
 the idle and partial figures of the top's own cells raised in the same
 proportion, idle would have been 8.3% and partial load 32.6%. That
@@ -140,21 +139,21 @@ Ratios
    * - idle standard-cell power over full-load standard-cell power
      - at most 15%
      - 5.7%
-     - 7.6%
+     - 7.7%
    * - partial-load total power over full-load total power
      - at most 50%
      - 29.8% (estimate)
      - 31.7% (estimate)
 
 Both targets are met at both levels. In partial load the SRAMs fall to 46.6%
-of their full-load power, so the standard cells could draw 48.36 mW at the
-top before the partial ratio reached 50%, and draw 20.48 mW (48.36 mW
+of their full-load power, so the standard cells could draw 48.39 mW at the
+top before the partial ratio reached 50%, and draw 20.52 mW (48.39 mW
 allowed, ``partial_margin_pct 18.3``).
 
 Run: ``make power-ratios`` (8 threads) in ``make signoff`` of commit
-``92a2d35``, on the final netlists and SPEF of both levels
+``5476a60``, on the final netlists and SPEF of both levels
 (``PASS``; ``pea_tile idle_cells_pct 5.7``, ``partial_total_pct 29.8``;
-``pea_top idle_cells_pct 7.6``, ``partial_total_pct 31.7``). Its outputs are
+``pea_top idle_cells_pct 7.7``, ``partial_total_pct 31.7``). Its outputs are
 ``build/power/ratios.txt`` and the ``power_pea_*.tsv`` tables beside it.
 
 Full load for the IR checks
@@ -173,7 +172,7 @@ for the top).
      - Power used
      - Drop VDD, VSS
      - Limit
-   * - ``make ir-maps`` in ``make signoff`` of commit ``92a2d35``
+   * - ``make ir-maps`` in ``make signoff`` of commit ``5476a60``
      - ``pea_tile``
      - 1.25 x the tile's own figure (10.80 mW for ``u_tile_0``)
      - 0.60%, 0.59%
@@ -181,30 +180,41 @@ for the top).
    * - same run
      - ``pea_top``
      - 1.25 x (tiles at 10.76 to 10.80 mW each, SRAMs enabled, top)
-     - 2.76%, 1.94%
-     - 2.375% at 1.25 x (VDD over, at one relay buffer on the die's edge)
+     - 1.48%, 1.24%
+     - 2.375% at 1.25 x
    * - sign-off ``ir``, same build
      - ``pea_tile``
      - 10.81 mW
      - 0.251%, 0.251%
      - 0.5%
-   * - sign-off ``ir --only power,ir`` after the tile's run, same build
+   * - sign-off ``ir``, same build
      - ``pea_top``
-     - 223.1 mW in the window, each tile at 10.81 mW
-     - 1.72%, 1.23%
+     - 223.12 mW in the window, each tile at 10.81 mW
+     - 1.19%, 1.00%
      - 1.9%
 
-The sums of the levels at 1.25 x full load are 3.36% for VDD, over the 3%
-limit, and 2.53% for VSS (``make ir-maps``: ``FAIL VDD drop 3.36% over the
-levels is over 3.0%``). The maps are committed as
-``doc/images/pea_tile_ir_vdd_closure.png``, ``pea_tile_ir_vss_closure.png``,
-``pea_top_ir_vdd_closure.png`` and ``pea_top_ir_vss_closure.png``. The top's
-VDD peak is at ``sram_clock_buffer_10`` (x = 317.0 um of the die's 318.8 um);
-between x = 10 and 308 um the top's worst VDD drop is 7.4 mV (1.06%).
+The sums of the levels at 1.25 x full load are 2.08% for VDD and 1.83% for
+VSS, under the 3% limit (``make ir-maps``: ``VDD sum of pea_tile and pea_top
+at 1.25 x full load: 2.08% (limit 3.0%)``). The maps of the release build
+are ``doc/images/pea_tile_ir_vdd_release.png``,
+``pea_tile_ir_vss_release.png``, ``pea_top_ir_vdd_release.png`` and
+``pea_top_ir_vss_release.png``. The top's VDD peak is at its east edge
+beside ``g_pe[4]``'s memories; sign-off puts its worst VDD drop at
+``wire13427`` (317.52, 151.47 um) and its worst VSS drop at
+``g_pe[0].u_bank0.u_ram``.
 
-.. image:: images/pea_top_ir_vdd_closure.png
+.. image:: images/pea_top_ir_vdd_release.png
    :width: 360
-   :alt: pea_top VDD drop at 1.25 x full load, build of commit 92a2d35
+   :alt: pea_top VDD drop at 1.25 x full load, release build of commit 5476a60
+
+.. image:: images/pea_tile_ir_vdd_release.png
+   :width: 360
+   :alt: pea_tile VDD drop at 1.25 x full load, release build of commit 5476a60
+
+The build of commit ``92a2d35`` summed 3.36% for VDD, over the limit, with
+the peak at a relay buffer on the die's east edge; the closure's later
+changes brought it to the figures above (*Top closure,
+partial run*).
 
 Our maps count each SRAM at its enabled figure in every cycle, which is more
 than its duty-weighted figure in the full-load window (66.40 against
@@ -213,7 +223,8 @@ adds the stated enabled figure (``power.macro_mw`` in the locked limits),
 and each tile at the power of the tile's own sign-off run.
 
 The top's sign-off figure with the window and each tile at its own run's
-10.81 mW is 223.1 mW. Inside ``make signoff`` of commit ``92a2d35`` the
+10.81 mW is 223.12 mW in the release build. Inside ``make signoff`` of
+commit ``92a2d35`` the
 top's run started while the tile's run was still writing its report, found
 none, and counted the tiles at zero (136.65 mW, IR 1.70% and 1.20%), as an
 earlier ``--only`` run had (133.5 mW); ``make signoff`` now starts the top's

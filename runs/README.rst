@@ -489,18 +489,48 @@ this table.
      - 0
      - 103,279 die
      - 14,210 synthesized
+   * - handoff (scratch: tile views without input drivers, with clock transitions, on the build of ``be65da6``)
+     - top
+     - final, top on the tiles' views against the flat top, without derates: ``link_in_data`` setup -34.4 to -8.7 ps, hold +31.0 to +13.0 ps at SS; outputs' hold further off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - top_closure (release build: make signoff of ``5476a60``, clean clone, uninterrupted, 195 minutes)
+     - tile
+     - final, sign-off (SIGNOFF PASS; ``--release`` PASS)
+     - +4.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 5,878.7 die
+     - 20,550 synthesized
+   * - same run
+     - top
+     - final, sign-off (SIGNOFF PASS; ``--release`` PASS); IR 1.19% VDD, 1.00% VSS; port skew 41.3 ps; own checks pass but the hand-off timing comparison
+     - +11.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 103,279 die
+     - 14,210 synthesized
 
 Present databases
 -----------------
 
 No database of this project is kept between sessions; each is rebuilt from
-the committed files. The last build of both levels is ``make signoff`` in a
-clean clone of commit ``2873e33``, brought to ``be65da6`` while it ran
-(*Top closure, partial run*, section *Build with the ECO flavor step*):
-``pea_tile`` and ``pea_top`` give SIGNOFF PASS, with ``--release`` too. It
-is not an uninterrupted build of one commit, so no release was made from
-it. The tile outline is 64.8 x 90.72 um (1.40) and the top's die 318.762 x
-324.000 um (*Tile outline at 1.4 to 1*).
+the committed files. The last build of both levels is the release build,
+``make signoff`` of commit ``5476a60`` in a clean clone, run without a stop
+or a change (*Top closure, partial run*, section *Release build*):
+``pea_tile`` and ``pea_top`` give SIGNOFF PASS, with ``--release`` too, and
+release 1.0 is tagged ``v1.0`` on the records of that build. The tile
+outline is 64.8 x 90.72 um (1.40) and the top's die 318.762 x 324.000 um
+(*Tile outline at 1.4 to 1*).
 
 Open items
 ----------
@@ -509,11 +539,12 @@ Open items stand in ``signoff/pending`` with their figures. The bench has no
 open item (``tb/pending`` is not used).
 
 * The hand-off timing check: the top's Liberty view differs from the flat
-  top by more than 8 ps at 885 port checks at SS and 39 at FF, the link and
-  scan ports, where the tiles' own views differ from the flat tiles by as
-  much.
-* An uninterrupted clean ``make signoff`` of the release commit, and the
-  release from it, have not been run.
+  top by more than 8 ps at 885 port checks at SS and 39 at FF (release
+  build), the link and scan ports, where the tiles' own views differ from
+  the flat tiles by as much. The cause is traced in design review C20: the
+  tiles' views keep part of their input driver, start from an ideal clock
+  edge and hold one delay per output. Its fix changes the views that the
+  top is built on and needs a full rebuild.
 
 Weaknesses of the checks that are not pending rows are listed in
 *Houilles-PEA own checks*, section *Weaknesses*. What each run did not run
