@@ -208,6 +208,30 @@ with the real clock transition, and a view holds one (latest) delay for
 each, so the hold side of ``link_out_data`` grows. ``scan_in`` does not
 move and was not traced.
 
+The transitions that the top delivers at the tiles' pins were then read on
+the release build's routed top (OpenROAD on ``final.odb`` with the SPEF of
+each corner, the worst of rise and fall at each tile input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` at the eight tiles (ps)
+     - Data inputs, median / 90th percentile / worst (ps), 5,336 pins
+   * - SS
+     - 43.2 to 60.6
+     - 20.0 / 66.6 / 290.6
+   * - TT
+     - 28.0 to 49.2
+     - 17.8 / 56.7 / 245.4
+   * - FF
+     - 20.3 to 44.1
+     - 17.5 / 51.8 / 240.2
+
+The views' setup and hold arcs are scalars, so a view can hold one
+transition for each pin: a budget that the top's repair would then have to
+keep at every tile pin, not the value that each tile sees.
+
 Neither is kept. The remedy that the figures point to is in the flow: write
 the tiles' views without drivers on their data inputs and with the clock
 transition that the top's tree delivers at their pins, as the top's views
