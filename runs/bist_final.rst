@@ -99,9 +99,12 @@ polled the status nine times before done.
 Open
 ----
 
-* The top's final netlist did not exist when this record was written;
-  ``make bist-ring bist-ring-bad`` picks it up from ``build/pea_top/final.v``
-  once finishing has written it.
+* The top's final netlist did not exist when this record was written. It
+  has run since in every ``make signoff``; in the release build (``make
+  signoff`` of commit ``5476a60``, *Top closure, partial run*, section
+  *Release build*) the clean run read ``a000000005``, the injected fault
+  ``a010000005`` (fail bits ``010000``), and the planted-fault run failed
+  with ``BIST FAIL status differs in bits 0010000000``.
 * The simulation has no delays, so it shows the function of the final
   netlists, not their timing; timing is signed off by static analysis.
 * One fault is injected, on the read side of one bank; the line memories
