@@ -58,33 +58,37 @@ Each of these fails on a bad input, which its ``-bad`` target plants.
   a run with PE 5 bank 1 bit 17 of word 90 stuck at 0 must read that
   macro's fail bit, ``a010000005``. ``make bist-ring-bad`` expects a clean
   status with the fault and must fail. Both pass on the final netlists of
-  both levels (*Top on the frozen RTL*, earlier figures in *BIST through the
-  ring on final netlists*).
+  both levels in the release build (*Top closure, partial run*, section
+  *Release build*; earlier figures in *BIST through the ring on final
+  netlists*).
 * ``make flat-timing`` (``flow/timing/``): both final netlists as one
   design, each tile instance with its own SPEF, at SS and FF in both modes.
   ``make flat-timing-bad`` plants a missing SPEF, an unmatched constraint
-  and a setup miss. On the final top it misses hold in three of its four
-  runs (*Top on the frozen RTL*, ``signoff/pending``). Earlier figures are
-  in *Flat timing across the tile and the top*.
+  and a setup miss. In the release build it passes all four runs (SS
+  functional +11.0 ps flat), and each planted fault fails (*Top closure,
+  partial run*, section *Release build*). Earlier figures are in *Flat
+  timing across the tile and the top*.
 * ``make power-ratios``, ``make slvt-share`` and ``make ir-maps``
   (``flow/power/``): idle and partial-load ratios from gate-level activity
   of the bench's runs, the SLVT share and utilization of each final
   database, and static IR maps of each rail at each level at 1.25 x full
   load. ``make ir-maps-bad`` plants a top VDD drop of 3.5% and a tile
-  report without its VSS drop, and the sum must fail on both. Figures on the
-  final design are in *Top on the frozen RTL*, and earlier ones and maps in
-  *Power ratios, SLVT share and IR drop*.
+  report without its VSS drop, and the sum must fail on both. All three pass
+  in the release build (*Top closure, partial run*, section *Release
+  build*; the maps and tables in *Houilles-PEA power*), and earlier figures
+  are in *Power ratios, SLVT share and IR drop*.
 * ``make handoff-check`` (``flow/handoff/``): each level's LEF abstract
   against its GDS (size, pins, pin layers) and against the floorplan's pin
   sides and layers, and the top's Liberty view at SS and FF, timed with the
   functional SDC's port budgets, against the flat top port by port.
   ``make handoff-check-bad`` plants a tile pin on the wrong edge, a top pin
   on the wrong layer and a view arc 20 ps late, each of which must fail.
-  The LEF check passes at both levels. The view misses the flat top by
-  more than 8 ps at 1,005 port checks at SS and 90 at FF, through the
-  tiles' own views, long nets at the DMA write data inputs and scan
-  outputs, and one output with two paths (``signoff/pending``). Figures and
-  causes are in *Houilles-PEA integration notes*, section *Hand-off checks*.
+  In the release build (``make signoff`` of commit ``5476a60``) the LEF
+  check passes at both levels, and the view misses the flat top by more
+  than 8 ps at 885 port checks at SS and 39 at FF, through the tiles' own
+  views (design review C20), long wires behind the scan outputs and one
+  output with two paths (``signoff/pending``). Figures and causes are in
+  *Houilles-PEA integration notes*, section *Hand-off checks*.
 * ``flow/checks/``: the flow gate and the floorplan rules, run in CI.
 
 Weaknesses
