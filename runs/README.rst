@@ -499,6 +499,16 @@ this table.
      - --
      - --
      - --
+   * - handoff (scratch: top from the release build's power grid to global route on tile views without input drivers and with input transitions)
+     - top
+     - global route after repair; register mean at SS 687.8 ps (636.1 in the release build), port skew 72.7 ps with 58 registers over 62.5 ps
+     - -19.9
+     - -21.7
+     - +0.2
+     - 0
+     - --
+     - 74,643 design
+     - --
    * - top_closure (release build: make signoff of ``5476a60``, clean clone, uninterrupted, 195 minutes)
      - tile
      - final, sign-off (SIGNOFF PASS; ``--release`` PASS)

@@ -232,6 +232,56 @@ The views' setup and hold arcs are scalars, so a view can hold one
 transition for each pin: a budget that the top's repair would then have to
 keep at every tile pin, not the value that each tile sees.
 
+Partial run of the top on such views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's views were written once more from the release build's final
+tile in the flow's own view script (``flow/scripts/views.tcl``, each corner
+in its own session), with the data inputs' driver left out where views are
+written and input transitions set at each corner: 52, 39 and 32 ps on
+``clk`` at SS, TT and FF (near the middle of the ranges above) and 40, 35
+and 30 ps on the data inputs (between the median and the 90th percentile).
+The ``link_in_data[245]`` setup arc moved from -135.0 to -176.3 ps and its
+hold arc from +166.6 to +207.2 ps at SS. The top was then built on them in a
+scratch folder from the release build's power grid (``3_pdn.odb``), through
+global placement, detailed placement, scan, the clock tree and global route
+(8 threads, the committed top scripts), and compared with the release
+build's same stages:
+
+.. list-table:: Top on the tiles' views of the release build and on the new views (ps)
+   :header-rows: 1
+
+   * - Stage, figure
+     - Release build
+     - New views
+   * - placement, setup WNS at SS
+     - -2.7
+     - 0.0
+   * - clock tree, hold WNS
+     - -3.0
+     - +7.3
+   * - clock tree, register mean at SS
+     - 603.6
+     - 641.2
+   * - global route before repair, setup / hold WNS
+     - -73.4 / -6.1
+     - -134.9 / -22.3
+   * - global route after repair, setup WNS (TNS) / hold WNS
+     - -17.6 (-40.9) / +8.0
+     - -19.9 (-21.7) / +0.2
+   * - global route, register mean and port skew at SS
+     - 636.1, 56.0 (0 over 62.5)
+     - 687.8, 72.7 (58 over 62.5)
+   * - global route overflow
+     - 0
+     - 0
+
+With the later clock inside the tiles, the balance step aims the tiles and
+the registers' tree later: the register mean rises by 38 ps at the clock
+tree and by 52 ps at global route, and port skew goes over its bar at SS.
+The views are therefore not ready for a full rebuild: the top's tree has to
+follow them first. The cause of the rise was not traced in this run.
+
 Neither is kept. The remedy that the figures point to is in the flow: write
 the tiles' views without drivers on their data inputs and with the clock
 transition that the top's tree delivers at their pins, as the top's views
