@@ -446,9 +446,9 @@ finding stays open until that run passes.
        side for outputs in the flow, and a full rebuild of the top. On such
        views the top's clock tree and global route (scratch run from the
        release build's power grid) put the register mean 52 ps later at SS
-       and port skew at 72.7 ps, over its bar, so the tree must follow them
-       first (same record, section *Partial run of the top on such
-       views*). The
+       and port skew at 72.7 ps, over its bar (cause not traced), so the
+       tree must follow them first (same record, section *Partial run of
+       the top on such views*). The
        flat top stays the reference for sign-off: ``make flat-timing`` and
        the ECO's 25 ps margin (C19) cover the difference.
      - ``make handoff-check`` (``handoff-timing`` pending)

@@ -276,11 +276,14 @@ build's same stages:
      - 0
      - 0
 
-With the later clock inside the tiles, the balance step aims the tiles and
-the registers' tree later: the register mean rises by 38 ps at the clock
-tree and by 52 ps at global route, and port skew goes over its bar at SS.
-The views are therefore not ready for a full rebuild: the top's tree has to
-follow them first. The cause of the rise was not traced in this run.
+The register mean rises by 38 ps at the clock tree and by 52 ps at global
+route, and port skew goes over its bar at SS. The tiles' clock now arrives
+later inside them (the views' clock tree latency at SS is 331.9 ps against
+318.4 ps), and the placement differs too, since global placement is timing
+driven on the views, so the tree builder starts from other register
+positions; which of the two moved the register tree was not traced. The
+views are therefore not ready for a full rebuild: the top's tree has to
+follow them first.
 
 Neither is kept. The remedy that the figures point to is in the flow: write
 the tiles' views without drivers on their data inputs and with the clock
