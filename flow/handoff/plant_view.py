@@ -30,12 +30,13 @@ elif kind == "layer":
     # The pin's shapes go one metal layer up.
     match = pin_block(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n")
     block = re.sub(r"LAYER M(\d) ;", lambda layer: f"LAYER M{int(layer.group(1)) + 1} ;", match.group(0))
-elif kind == "arc":
-    # The clock-to-output delay of the pin's arcs grows by 20 ps.
+elif kind in ("arc", "early"):
+    # The clock-to-output delay of the pin's arcs grows (arc) or shrinks (early) by 20 ps.
     match = pin_block(rf'^    pin\("{re.escape(pin)}"\) \{{\n.*?^    \}}\n')
+    step = 20.0 if kind == "arc" else -20.0
 
     def shift(group):
-        values = ",".join(f"{float(value) + 20.0:.5f}" for value in group.group(2).split(","))
+        values = ",".join(f"{float(value) + step:.5f}" for value in group.group(2).split(","))
         return f'{group.group(1)}values("{values}")'
 
     block = re.sub(r'((?:cell_rise|cell_fall)\(\w+\) \{\n[^}]*?)values\("([^"]*)"\)', shift, match.group(0))

@@ -32,7 +32,7 @@ set inputs [list $top_netlist $sdc]
 switch $model {
   flat { lappend inputs $::env(TILE_NETLIST) $::env(TOP_SPEF) $::env(TILE_SPEF) }
   tiles { lappend inputs $::env(TILE_LIB) $::env(TOP_SPEF) }
-  view { lappend inputs $::env(VIEW_LIB) $::env(VIEW_CLOCKS) $::env(VIEW_REFERENCES) $out/reference_flat.txt }
+  view { lappend inputs $::env(VIEW_LIB) $::env(VIEW_MIN_LIB) $::env(VIEW_CLOCKS) $::env(VIEW_REFERENCES) $out/reference_flat.txt }
   default { fail "MODEL is flat, tiles or view, not $model" }
 }
 foreach path $inputs {
@@ -46,8 +46,8 @@ foreach lib [concat [kit_liberty $corner $flavors] $sram_libs] {
 }
 
 # DESIGN
-# The flat top reads the tiles' netlists and SPEF, the top with the tiles' views reads their Liberty as the top's
-# own flow does, and the view stands alone in a wrapper whose ports carry the top's port names.
+# The flat top reads the tiles' netlists and SPEF, the top with the tiles' views reads the Liberty that the top was
+# built on, and the view stands alone in a wrapper whose ports carry the top's port names.
 if {$model eq "flat"} {
   checked "netlists" {
     read_verilog $::env(TILE_NETLIST)
@@ -68,7 +68,9 @@ if {$model eq "flat"} {
   }
   checked "parasitics" { read_spef $::env(TOP_SPEF) }
 } else {
-  read_liberty $::env(VIEW_LIB)
+  # The view's minimum side holds the earliest clock-to-output delays, which the hold checks at the outputs read.
+  read_liberty -max $::env(VIEW_LIB)
+  read_liberty -min $::env(VIEW_MIN_LIB)
   set channel [open $top_netlist]
   set text [read $channel]
   close $channel
@@ -121,8 +123,11 @@ if {$model ne "view"} {
   # The view has no registers, so the SDC's budgets count from the clock at the view's pin. Each is moved by the
   # arrival at the reference register that the view's own session measured from an ideal edge at that pin. An
   # input budget adds the late arrival for setup and the early one for hold. An output budget takes off the late
-  # arrival in both, because OpenSTA counts an output's reference pin from its late arrival. The reference must be
-  # the register that the flat top's budgets count from.
+  # arrival for setup and the early one for hold. OpenSTA counts an output's reference pin from its late arrival,
+  # but in the flat top a hold check at an output then gets back the clock path that its launching register shares
+  # with the reference register (clock reconvergence pessimism), which leaves about the early arrival; the view's
+  # minimum side holds the outputs' earliest arrivals, launched from the early clock, and can share no path. The
+  # reference must be the register that the flat top's budgets count from.
   set ::clock_tree_built 1
   set channel [open $out/reference_flat.txt]
   set flat_references [dict create {*}[string trim [read $channel]]]
@@ -168,7 +173,7 @@ if {$model ne "view"} {
     }
     if {$clock eq "" || $side eq "" || $delay eq ""} { error "$command $args: no clock, side or delay" }
     lassign [dict get $reference $clock] late early
-    set offset [expr {$kind eq "output" ? -$late : ($side eq "max" ? $late : $early)}]
+    set offset [expr {$kind eq "output" ? ($side eq "max" ? -$late : -$early) : ($side eq "max" ? $late : $early)}]
     set args [lreplace $args $delay $delay [expr {[lindex $args $delay] + $offset}]]
     uplevel 1 [list $command {*}$args]
   }

@@ -25,7 +25,11 @@ if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The hand-off views (handoff_views) leave the data inputs' driver out too, so that their arcs start at the pins.
+# The flow's own views, on which the top is built, keep it: leaving it out there changes the top's build.
+if {!([info exists ::handoff_views] && $::handoff_views && [info exists ::writing_timing_model] && $::writing_timing_model)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 5 [all_outputs]
 
 # The clock port's driver is left out where the timing views are written, because write_timing_model would count

@@ -1,23 +1,5 @@
-source flow/scripts/common.tcl
-set corner $::env(CORNER)
-set out $::env(HANDOFF_DIR)
-file mkdir $out
-
-# One corner a session, read without the drivers that the level's SDC leaves out for views. The routed layout is
-# timed through its tree with its extracted parasitics.
-set ::writing_timing_model 1
-set ::clock_tree_built 1
-load_stage final $corner "" $build/final
-source $out/${level}_${corner}_inputs.sdc
-
-# TIMING VIEW
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
-
-# ABSTRACT
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
-}
+# CLOCK INSERTION REPORTS OF A VIEW'S SESSION (sourced by flow/handoff/view.tcl after the view is written)
+# Writes LEVEL_CORNER_clocks.txt and LEVEL_CORNER_references.txt into $out. Leaves the derates unset.
 
 # CLOCK INSERTION
 # Arrival of each clock at the registers of this level, from an ideal edge at its port, midway between early and
@@ -26,7 +8,7 @@ if {$corner eq "SS"} {
 set rows {}
 foreach clock [lsort [lmap object [all_clocks] { get_property $object full_name }]] {
   lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict size $means]} { error "clock $clock reaches no register" }
+  if {![dict size $means]} { fail "clock $clock reaches no register" }
   set mean [expr {1e12 * [lindex $means 1]}]
   set values [lsort -real [lmap {pin corners} $pins { expr {1e12 * [lindex $corners 1]} }]]
   set low [lindex $values 0]
@@ -40,10 +22,8 @@ foreach clock [lsort [lmap object [all_clocks] { get_property $object full_name 
 }
 
 # REFERENCE CANDIDATES
-# The register nearest the mean can differ by a fraction of a ps between this session and the flat top, whose tiles
-# load the tree a little differently: at SS the view counted from array_ready and the flat top from bist_done. The
-# reference_count registers nearest the mean are listed with the same four arrivals, so that the hand-off check
-# can count the view's budgets from the flat top's own reference.
+# The reference_count registers nearest the mean are listed with the same four arrivals, so that the hand-off check
+# can count the view's budgets from the flat top's own reference, should its session choose another register.
 set reference_count 20
 set candidates {}
 foreach clock [lsort [lmap object [all_clocks] { get_property $object full_name }]] {
