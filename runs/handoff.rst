@@ -292,3 +292,133 @@ already are for its own inputs; give every view a minimum side for its
 outputs, read with ``read_liberty -min``; and trace ``scan_in``. The first changes the views that the top is built on, so it needs
 a full rebuild; neither was made in this build. ``handoff-timing`` stays in
 ``signoff/pending``.
+
+Views written from the flat levels, with a minimum side
+-------------------------------------------------------
+
+The views were then written as sign-off reads the layouts. Each level's
+Liberty is written in ``sta`` from its gate netlist and extracted SPEF, the
+top's with the eight tiles' netlists and SPEF by instance, so that the top's
+view no longer inherits the tiles' views (``flow/handoff/view.tcl``, one
+session a corner). The runs below read the final databases of the release
+build of commit ``5476a60`` (scratch folder, ``make handoff``,
+``make -k handoff-check handoff-check-bad``, 4 threads), with the hand-off
+flow as committed in ``184cae2``; each step changed only what its row names.
+
+* The earlier attempt in ``sta`` had failed on the ports' loads:
+  ``write_timing_model`` of ``sta`` 3.1.0 counts each ``set_load`` into the
+  pin's capacitance and the output's arcs. The writing session now leaves
+  the SDC's ``set_load`` out altogether (the ports' loads then equal the
+  flat top's pins and wires: ``dma0_req_addr[0]`` 0.8559 fF in both views).
+* Written without drivers and without input transitions, the inputs' arcs
+  came out about 31 ps early (``dma0_req_addr[0]`` setup -441.8 ps against
+  -410.5 ps), and 1,013 port checks missed at SS. A first session now
+  measures the transition that the SDC's ``BUFx2_ASAP7_75t_R`` gives at each
+  input with its load and routed net, and the writing session sets it on the
+  pin, as the earlier OpenROAD session of the top did.
+* With the transitions, every input lay within 3.3 ps of the flat top at SS,
+  the link and scan inputs included (``link_in_data`` setup +0.3 ps and hold
+  +0.5 ps, against -33.4 and +32.6 ps on the tiles' views), and 4 port checks
+  missed: the hold of ``link_out_valid`` (+144.8 ps) and of three scan
+  outputs (up to +11.8 ps).
+* The view's minimum side: the writing session records the latest and the
+  earliest arrival of each output for each clock edge and output edge,
+  without derates (``pea_top_CORNER_arrivals.txt``), and
+  ``flow/handoff/min_view.py`` writes ``pea_top_CORNER_min.lib``, a copy
+  whose clock-to-output tables are moved by their difference. At SS the
+  earliest lies up to 183.6 ps before the latest (``link_out_valid`` rise,
+  from ``u_tile_7``), 111.7 ps at FF; at the tile up to 30.6 ps
+  (``scan_out[0]``). The check reads it with ``read_liberty -min``.
+* With the minimum side, every output's hold came out 22.5 to 28.5 ps below
+  the flat top at SS (464 misses) and 14.6 to 21.1 ps at FF (464 misses). The
+  difference is the reference register's spread between early and late
+  arrival without derates (599.4 and 621.7 ps at SS). OpenSTA counts an
+  output budget's reference pin from its late arrival, but the flat top's
+  hold check at an output then gets back the clock path that the launching
+  register shares with the reference register (clock reconvergence
+  pessimism removal), which leaves about the early arrival; the minimum side
+  is launched from the early clock and shares no path with anything. The
+  check's view session now counts an output's hold budget from the
+  reference's early arrival, as it already did for the inputs' hold.
+
+Then the check passed at both corners, and the four planted faults failed as
+planted, the new one included (the minimum side at SS with ``scan_out[0]``
+20 ps earlier: ``FAIL hold at scan_out[0]: view 89.0 ps, flat 109.5 ps,
+-20.5 ps``). View less flat top without derates, worst of each interface
+(ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - broadcast, ``rst_n``
+     - +1.0
+     - +2.9
+     - +0.2
+     - +1.1
+   * - flags
+     - +1.9
+     - -2.1
+     - +1.7
+     - -1.5
+   * - DMA requests but write data, DMA responses
+     - +3.2
+     - +2.9
+     - +2.5
+     - -2.5
+   * - DMA write data
+     - +1.0
+     - +3.1
+     - -0.5
+     - +1.6
+   * - ring, ring scan chain
+     - +4.3
+     - +4.5
+     - +5.4
+     - -5.5
+   * - ``link_in_*``, ``link_rst_n``
+     - +1.0
+     - +2.9
+     - +0.3
+     - +1.2
+   * - ``link_out_data``
+     - +2.0
+     - -2.1
+     - +1.9
+     - -1.6
+   * - ``link_out_valid``
+     - +0.8
+     - -0.7
+     - +0.7
+     - -0.6
+   * - ``scan_in``, ``scan_en``
+     - +1.0
+     - +3.3
+     - +0.2
+     - +1.4
+   * - ``scan_out``
+     - +6.4
+     - -6.2
+     - +6.9
+     - -6.8
+
+The largest differences are at ``scan_out[3]``, whose chain ends at a flop
+far from its pin: the view's clock-to-output table against load cannot
+follow the wire. With the derates applied to the view the largest
+differences are 54.6 ps (setup, ``bc_op[20]``) and 48.9 ps (hold,
+``scan_in[2]``) at SS, 33.6 and 28.4 ps at FF: the view's arcs carry no
+derate of the paths and the clock tree inside the block.
+
+The tile's views are written the same way, from its own netlist and SPEF,
+and now leave out the driver that the tile's SDC puts on the data inputs
+(``::handoff_views``): the ``link_in_data[245]`` setup arc at SS is
+-159.4 ps, against -135.0 ps in the flow's view. The flow's own tile views, on which the top is built
+(``flow/scripts/views.tcl``), are unchanged: they keep that driver and start
+from an ideal clock edge at the tile's pin (design review C20), since
+changing them changes the top's build. Their effect stays visible in the
+check's second model, the top timed on them (``link_in_data`` -34.4 ps in
+setup and +31.0 ps in hold against the flat top at SS).
