@@ -79,16 +79,17 @@ Each of these fails on a bad input, which its ``-bad`` target plants.
   are in *Power ratios, SLVT share and IR drop*.
 * ``make handoff-check`` (``flow/handoff/``): each level's LEF abstract
   against its GDS (size, pins, pin layers) and against the floorplan's pin
-  sides and layers, and the top's Liberty view at SS and FF, timed with the
-  functional SDC's port budgets, against the flat top port by port.
-  ``make handoff-check-bad`` plants a tile pin on the wrong edge, a top pin
-  on the wrong layer and a view arc 20 ps late, each of which must fail.
-  In the release build (``make signoff`` of commit ``5476a60``) the LEF
-  check passes at both levels, and the view misses the flat top by more
-  than 8 ps at 885 port checks at SS and 39 at FF, through the tiles' own
-  views (design review C20), long wires behind the scan outputs and one
-  output with two paths (``signoff/pending``). Figures and causes are in
-  *Houilles-PEA integration notes*, section *Hand-off checks*.
+  sides and layers, and the top's Liberty view with its minimum side at SS
+  and FF, timed with the functional SDC's port budgets, against the flat
+  top port by port. ``make handoff-check-bad`` plants a tile pin on the
+  wrong edge, a top pin on the wrong layer, a view arc 20 ps late and a
+  minimum-side arc 20 ps early, each of which must fail.
+  In the release build (``make signoff`` of commit ``184cae2``) the LEF
+  check passes at both levels, the view is within 6.4 ps of the flat top at
+  every port at SS and within 6.9 ps at FF, and the four faults fail as
+  planted. Figures are in *Houilles-PEA integration notes*, section
+  *Hand-off checks*, and the steps that brought the view there in
+  *Hand-off views of the final databases*.
 * ``flow/checks/``: the flow gate and the floorplan rules, run in CI.
 
 Weaknesses
@@ -107,3 +108,10 @@ These weaknesses were found and are not yet removed:
   their toggles. Its figure for the top's own cells is therefore low
   (6.18 mW against 10.66 mW from sign-off's activity). The cause is not
   found (*Tile full-load power: sign-off against our own script*).
+* The flow's own tile views, on which the top is built, keep part of the
+  driver that the tile's SDC puts on the data inputs and start from an
+  ideal clock edge at the tile's pin. The top timed on them differs from
+  the flat top on ``link_in_data`` by -34.4 ps in setup and +31.0 ps in hold
+  at SS (``make handoff-check`` in the release build, second model). The
+  hand-off views and sign-off read the tiles flat and do not carry it
+  (design review C20).

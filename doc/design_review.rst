@@ -437,18 +437,22 @@ finding stays open until that run passes.
        latest, so the hold side of an output with earlier paths is
        optimistic (``link_out_valid``, 91.7 ps at FF on the top's view).
      - serious
-     - Open. Scratch views without the input drivers and with the clock's
-       transition bring ``link_in_data`` to -8.7 ps (setup) and +13.0 ps
-       (hold) of the flat top at SS, -3.4 and +4.5 ps at FF, and move the
-       outputs' hold further off (*Hand-off views of the
-       final databases*, section *Tile views against the flat tiles, and a
-       top view written flat*). The fix needs those views and a minimum
-       side for outputs in the flow, and a full rebuild of the top. On such
-       views the top's clock tree and global route (scratch run from the
+     - The hand-off views are fixed; the flow's own tile views stay as they
+       are, listed as a weakness. Each level's hand-off Liberty is now
+       written in ``sta`` from its gate netlist and SPEF, the top's with the
+       tiles', without drivers or port loads and with the transitions that
+       the SDC's drivers give at the inputs, and each has a minimum side
+       with the outputs' earliest arrivals, read with ``read_liberty -min``
+       (commit ``184cae2``). In the release build of ``184cae2`` the top's
+       view lies within 6.4 ps of the flat top at SS and 6.9 ps at FF at
+       every port (*Hand-off views of the final databases*, section *Views
+       written from the flat levels, with a minimum side*). The flow's tile
+       views, on which the top is built, keep the data inputs' driver and
+       the ideal clock edge: changing them changes the top's build, and on
+       scratch views without them the top's tree and global route (from the
        release build's power grid) put the register mean 52 ps later at SS
-       and port skew at 72.7 ps, over its bar (cause not traced), so the
-       tree must follow them first (same record, section *Partial run of
-       the top on such views*). The
-       flat top stays the reference for sign-off: ``make flat-timing`` and
-       the ECO's 25 ps margin (C19) cover the difference.
-     - ``make handoff-check`` (``handoff-timing`` pending)
+       and port skew at 72.7 ps, over its bar, for a cause not traced
+       (section *Partial run of the top on such views*). The flat top stays
+       the reference for sign-off: ``make flat-timing`` and the ECO's
+       25 ps margin (C19) cover the difference.
+     - ``make handoff-check``

@@ -14,8 +14,10 @@ Both levels give SIGNOFF PASS in the release build, ``make signoff`` of
 commit ``5476a60`` in a clean clone (top: setup +11.3 ps at SS, hold +5.0 ps
 at FF, port skew 41.3 ps, IR drop 1.19% VDD and 1.00% VSS at full load,
 223.12 mW), with ``signoff run --release`` passing at both levels on that
-build; release 1.0 is tagged ``v1.0``. The hand-off timing check is open
-(see `Open items`_). The measured figures in these notes come from the
+build; release 1.0 is tagged ``v1.0``. ``make signoff`` of commit
+``184cae2`` (release 1.1, tagged ``v1.1``) gave the same layouts and
+figures byte for byte, with the hand-off views written as below and their
+check passing; the hand-off figures come from that build. The measured figures in these notes come from the
 release build unless a sentence names another run. Budgets, loads and the
 memories' stated power are inputs of the design and do not change with the
 build.
@@ -56,11 +58,18 @@ From an empty ``build/handoff/`` the whole set took 22.5 minutes with
        with the kit's cell layouts and the tile's GDS merged
    * - Abstract
      - ``pea_top.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session below
+     - ``write_abstract_lef -bloat_occupied_layers``, an OpenROAD session on
+       the final database (``flow/handoff/abstract.tcl``)
    * - Timing
      - ``pea_top_SS.lib``, ``_TT``, ``_FF``
-     - ``write_timing_model``, one OpenROAD session for each corner, on the
-       routed layout with its extracted parasitics and the functional SDC
+     - ``write_timing_model``, one ``sta`` session for each corner
+       (``flow/handoff/view.tcl``), on the top's gate netlist and SPEF with
+       the eight tiles' netlists and SPEF, and the functional SDC
+   * - Timing, minimum side
+     - ``pea_top_SS_min.lib``, ``_TT``, ``_FF``
+     - ``flow/handoff/min_view.py``: a copy of the view whose
+       clock-to-output delays are the earliest arrivals that the same
+       sessions measured (``pea_top_CORNER_arrivals.txt``)
    * - Clock insertion
      - ``pea_top_SS_clocks.txt``, ``_TT``, ``_FF``
      - the same sessions (see `Clocks`_)
@@ -85,15 +94,29 @@ Some properties of the views matter at integration:
   empty. The memory layouts must be merged at the chip's stream-out.
 * The kit has one set of extraction rules, so the three SPEF files carry the
   same RC. The corners differ in the cells only.
-* The top's Liberty views are written without a driver on any input (the
-  ``::writing_timing_model`` guard of the top's SDC), because
-  ``write_timing_model`` counts an input's driving cell into that input's
-  arcs, and the clock ports' into every arc. Each data input is given
-  instead the transition that the SDC's BUFx2 gives it with its load and
-  routed net, measured in a session of its own
-  (``pea_top_CORNER_inputs.sdc``). The arcs therefore start at the pin, and
-  the chip's own drivers see the pin capacitance. The tile's views keep the
-  tile SDC's driver on its data inputs, as the top was built with them.
+* The Liberty views are written as sign-off reads the layout: from the gate
+  netlists and their SPEF, the tiles' included, so the top's view inherits
+  no tile view.
+* They are written without a driver on any input (the
+  ``::writing_timing_model`` and ``::handoff_views`` guards of the SDCs) and
+  without the SDC's port loads, because ``write_timing_model`` counts an
+  input's driving cell into that input's arcs, the clock ports' into every
+  arc, and in ``sta`` each port's load into its pin and arcs. Each data
+  input is given instead the transition that the SDC's BUFx2 gives it with
+  its load and routed net, measured in a session of its own. The arcs
+  therefore start and end at the pins, and the chip's own drivers and loads
+  see the pins' capacitance. The flow's own tile views, on which the top was
+  built, keep the tile SDC's driver on its data inputs (design review C20);
+  the hand-off tile views leave it out.
+* A view holds one clock-to-output delay for each output arc, that of the
+  latest path. The minimum side holds the earliest, and must be read beside
+  the view for hold: ``read_liberty -max pea_top_SS.lib`` and
+  ``read_liberty -min pea_top_SS_min.lib``. Timed on the view alone, an
+  output's hold is optimistic by up to 183.6 ps at SS (``link_out_valid``,
+  whose earliest path comes from tile 7 and its latest from the top) and
+  up to 36.8 ps on the others (``scan_out[4]``), part of which is the
+  clock's own spread between early and late arrival without derates
+  (22.3 ps at the budgets' reference register at SS).
 * Each corner has its own session, since with several corners loaded the
   fast view gets the slow clock-to-output.
 * The Liberty views are written with ``scan_en`` and ``test_mode`` free, as
@@ -722,15 +745,21 @@ free, as the views were written):
 
 * the flat top: the top's netlist with the eight tiles' netlists, the top's
   SPEF and each tile's SPEF by instance, as ``make flat-timing`` reads them,
-* the top with the tiles' Liberty views, as the top's own flow and sign-off
-  time it,
-* the top's view in a wrapper, without derates and with them.
+* the top with the tiles' Liberty views on which it was built, as the top's
+  own flow times it (shown beside the view, not judged),
+* the top's view in a wrapper, read with its minimum side
+  (``read_liberty -max`` and ``-min``), without derates and with them.
 
 The port budgets count from the top's register nearest the mean clock
 arrival. The view has no registers, so each budget is moved by the arrival
 at that register which the view's own session measured from its clock pin
-(``pea_top_CORNER_clocks.txt``): the arrival is added to an input budget and
-taken from an output budget.
+(``pea_top_CORNER_clocks.txt``): the late arrival for setup and the early
+one for hold, added to an input budget and taken from an output budget.
+For an output's hold, OpenSTA counts the reference pin from its late
+arrival, but the flat top then gives back the clock path that the launching
+register shares with the reference register (clock reconvergence
+pessimism), which leaves about the early arrival; the view's minimum side is
+launched from the early clock and shares no path with anything.
 The check fails if the view's session and the flat top's do not count from
 the same register.
 ``compare_slacks.py`` then compares the worst setup and hold slack through
@@ -740,134 +769,98 @@ keeps for the difference between its own estimates and extraction, so the
 view's error at a port stays below what the flow allows for its own.
 
 In the release build (``make handoff-check`` in ``make signoff`` of commit
-``5476a60``) the check fails at 885 of 1,940 port checks at SS and at 39 at
-FF. The worst differences by interface at SS, view less flat, with the top
-on the tiles' views less flat beside them:
+``184cae2``) the check passes at SS and at FF. The worst differences by
+interface, view less flat top, without derates:
 
-.. list-table:: View against flat top at SS, without derates (ps, release build)
+.. list-table:: View against flat top, without derates (ps, release build)
    :header-rows: 1
-   :widths: 30 12 12 12 12 22
 
    * - Ports
-     - Setup, view
-     - Setup, tiles' views
-     - Hold, view
-     - Hold, tiles' views
-     - Over 8 ps
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
    * - broadcast, ``rst_n``
      - +1.0
-     - 0.0
      - +2.9
-     - 0.0
-     - none
+     - +0.2
+     - +1.1
    * - flags
      - +1.9
-     - 0.0
-     - +4.6
-     - 0.0
-     - none
+     - -2.1
+     - +1.7
+     - -1.5
    * - DMA requests but write data, DMA responses
      - +3.2
-     - 0.0
-     - +7.2
-     - 0.0
-     - none
+     - +2.9
+     - +2.5
+     - -2.5
    * - DMA write data
      - +1.0
-     - 0.0
      - +3.1
-     - 0.0
-     - none
+     - -0.5
+     - +1.6
    * - ring, ring scan chain
      - +4.3
-     - 0.0
      - +4.5
-     - 0.0
-     - none
+     - +5.4
+     - -5.5
    * - ``link_in_*``, ``link_rst_n``
-     - -33.4
-     - -34.4
-     - +32.6
-     - +31.0
-     - 289 setup, 289 hold
+     - +1.0
+     - +2.9
+     - +0.3
+     - +1.2
    * - ``link_out_data``
-     - +12.9
-     - +11.3
-     - -8.6
-     - +7.9
-     - 285 setup, 8 hold
+     - +2.0
+     - -2.1
+     - +1.9
+     - -1.6
    * - ``link_out_valid``
      - +0.8
-     - 0.0
-     - +144.8
-     - +0.4
-     - hold
+     - -0.7
+     - +0.7
+     - -0.6
    * - ``scan_in``, ``scan_en``
-     - +15.0
-     - +14.3
-     - -16.9
-     - -18.7
-     - 7 setup, 3 hold
+     - +1.0
+     - +3.3
+     - +0.2
+     - +1.4
    * - ``scan_out``
      - +6.4
-     - 0.0
-     - +11.8
-     - 0.0
-     - 3 hold
+     - -6.2
+     - +6.9
+     - -6.8
 
-A positive difference means that the view is optimistic. The misses have
-three causes, which the table separates:
+A positive difference means that the view is optimistic. The largest
+differences are at ``scan_out[3]``, whose chain ends at a flop far from its
+pin: the view's clock-to-output table against load cannot follow that wire.
 
-* **The tiles' own views** (design review C20). Where the column for the
-  tiles' views carries the same difference, the path runs through a tile,
-  and the tile's Liberty view, which the top's view is built on, already
-  differs from the flat tile by that much: the link, the scan inputs and
-  ``scan_en``. The tile's views keep part of the driver that the tile's SDC
-  puts on its data inputs, and start from an ideal clock edge at the tile's
-  pin where the top's tree brings about 45 ps at SS. The top's own flow and
-  sign-off time the tiles with the same views, so their port figures carry
-  the same difference; ``make flat-timing`` and the ECO's margin cover it
-  for sign-off.
-* **One clock-to-output delay for each output.** A view carries the latest
-  path only, so an output with an earlier path has optimistic hold in the
-  view. ``link_out_valid`` leaves through an AND of a top register and a
-  register of tile 7, whose path arrives 144.8 ps before the latest at SS
-  (91.7 ps at FF).
-* **Long wires behind an output.** The scan outputs leave from the last
-  flop of each chain, some of which lie at the far edge from their pin. The
-  view's clock-to-output table against load cannot follow such a wire
-  (``scan_out`` hold +11.8 ps at SS).
-
-The DMA write data, which missed by up to 21 ps in hold before the closure
-(50 of its inputs then carried 15 to 26 fF inside the block), now lie within
-3.1 ps.
+The top timed on the tiles' views on which it was built differs from the
+flat top on the ports that run through a tile: ``link_in_data`` by -34.4 ps
+in setup and +31.0 ps in hold at SS, ``scan_in`` by +14.3 and -18.7 ps
+(design review C20). The top's own flow carries that difference; sign-off,
+``make flat-timing`` and the ECO's margin time the tiles flat. The hand-off
+view does not carry it, since it is written from the flat top.
 
 With the SDC's derates applied to the view, as a chip run would apply its
-own, the view's setup slack is up to 59.1 ps off at ``scan_in[2]`` and its
-hold up to 75.5 ps off at ``link_out_valid`` at SS (48.2 and 48.7 ps at FF),
-because the view's setup and hold values carry no derate of the paths and
-clock tree inside the block.
-
-At FF the check fails at 39 port checks: 22 at ``link_in_data`` (setup
--12.1 ps, hold +12.4 ps at worst), 16 at ``scan_in`` (setup +22.4 ps, hold
--18.9 ps) and ``link_out_valid`` in hold (+91.7 ps). The misses stand in
-``signoff/pending`` (``handoff-timing``).
+own, the view's setup slack is up to 54.6 ps off at ``bc_op[20]`` and its
+hold up to 48.9 ps off at ``scan_in[2]`` at SS (33.6 ps at ``scan_en`` and
+28.4 ps at ``scan_in[2]`` at FF), because the view's setup and hold values
+carry no derate of the paths and clock tree inside the block.
 
 For integration this means:
 
-* The chip's sign-off of the block's interfaces must use the hand-off
-  netlists of both levels with their SPEF and the SDC, not the Liberty
-  view, for the link, the scan ports and ``scan_en``.
-* Hold at ``link_out_valid`` and ``scan_out`` must not be judged on the
-  view.
-* The view serves the chip's floorplanning, synthesis and first timing.
-  Its other ports are within 8 ps of the flat top at SS and FF (7.2 ps at
-  worst, DMA responses' hold at SS).
+* The view with its minimum side serves the chip's floorplanning,
+  synthesis and timing without on-chip variation: every port is within
+  6.9 ps of the flat top at SS and FF.
+* The chip's sign-off of the block's interfaces with derates must use the
+  hand-off netlists of both levels with their SPEF and the SDC, since the
+  view's arcs carry no derate of the block's inside.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-``make handoff-check-bad`` makes three faulty copies and expects each check
+``make handoff-check-bad`` makes four faulty copies and expects each check
 to fail on its copy and name the fault:
 
 * the tile's abstract with ``bc_op_in[0]`` moved to the south edge:
@@ -877,10 +870,12 @@ to fail on its copy and name the fault:
   ``FAIL pin dma0_req_valid is on M5, not M4``,
 * the top's SS view with the clock-to-output delay of ``flag_valid`` 20 ps
   later: ``FAIL setup at flag_valid: view 452.6 ps, flat 471.9 ps, -19.2 ps``.
-  The good view is within 0.8 ps there.
+  The good view is within 0.8 ps there,
+* the top's SS minimum side with ``scan_out[0]`` 20 ps earlier:
+  ``FAIL hold at scan_out[0]: view 89.0 ps, flat 109.5 ps, -20.5 ps``.
 
-All three failed as planted (``make handoff-check-bad`` in the release
-build).
+All four failed as planted (``make handoff-check-bad`` in the release
+build of ``184cae2``).
 
 Estimates
 ---------
@@ -896,11 +891,10 @@ Estimates
 Open items
 ----------
 
-These stand in ``signoff/pending`` with their figures, or in the README's
-status.
+Nothing stands in ``signoff/pending`` for the release build. One weakness
+stays listed in *Houilles-PEA design review*:
 
-* The top's Liberty view misses the flat top by more than 8 ps at 885 port
-  checks at SS and 39 at FF in the release build, all on the link and scan
-  ports, where the tiles' own views differ from the flat tiles (design
-  review C20; see `Hand-off checks`_). Budgets on those ports should be
-  read from the flat model until this closes.
+* The flow's own tile views, on which the top was built, differ from the flat
+  tiles on the link and scan ports (design review C20). The hand-off views
+  are written from the flat levels and do not inherit it; the top's layout
+  is signed off flat.

@@ -529,6 +529,16 @@ this table.
      - 0
      - 103,279 die
      - 14,210 synthesized
+   * - handoff (release build 1.1: make signoff of ``184cae2``, clean clone, uninterrupted, 184 minutes; final DEF and netlists byte for byte those of ``5476a60``)
+     - both
+     - final, sign-off (SIGNOFF PASS 26 and 28; ``--release`` PASS 27 and 29); every own check passes, the hand-off timing check included (view within 6.4 ps of the flat top at SS, 6.9 ps at FF)
+     - +4.2 / +11.3
+     - 0
+     - +3.8 / +5.0
+     - 0
+     - 0
+     - 5,878.7 / 103,279 die
+     - 20,550 / 14,210 synthesized
 
 Present databases
 -----------------
@@ -538,7 +548,10 @@ the committed files. The last build of both levels is the release build,
 ``make signoff`` of commit ``5476a60`` in a clean clone, run without a stop
 or a change (*Top closure, partial run*, section *Release build*):
 ``pea_tile`` and ``pea_top`` give SIGNOFF PASS, with ``--release`` too, and
-release 1.0 is tagged ``v1.0`` on the records of that build. The tile
+release 1.0 is tagged ``v1.0`` on the records of that build. ``make
+signoff`` of commit ``184cae2`` in a clean clone gave the same final
+layouts byte for byte and every step passed, the hand-off timing check
+included; release 1.1 is tagged ``v1.1`` on its records. The tile
 outline is 64.8 x 90.72 um (1.40) and the top's die 318.762 x 324.000 um
 (*Tile outline at 1.4 to 1*).
 
@@ -548,13 +561,12 @@ Open items
 Open items stand in ``signoff/pending`` with their figures. The bench has no
 open item (``tb/pending`` is not used).
 
-* The hand-off timing check: the top's Liberty view differs from the flat
-  top by more than 8 ps at 885 port checks at SS and 39 at FF (release
-  build), the link and scan ports, where the tiles' own views differ from
-  the flat tiles by as much. The cause is traced in design review C20: the
-  tiles' views keep part of their input driver, start from an ideal clock
-  edge and hold one delay per output. Its fix changes the views that the
-  top is built on and needs a full rebuild.
+None: ``signoff/pending`` is empty since release 1.1. The hand-off timing
+check, open at release 1.0 (885 port checks over 8 ps at SS and 39 at FF),
+passes in the release build of ``184cae2`` with views written from the flat
+levels and a minimum side for the outputs (*Hand-off views of the final
+databases*, section *Views written from the flat levels, with a minimum
+side*). The flow's own tile views stay as they are (design review C20).
 
 Weaknesses of the checks that are not pending rows are listed in
 *Houilles-PEA own checks*, section *Weaknesses*. What each run did not run
