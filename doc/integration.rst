@@ -574,9 +574,14 @@ read through the 40-bit ring register on ``clk_ring``. The sequence that
    starts BIST at the next ``clk`` edge that sees its synchronized rise.
    ``flag_ready`` and both ``dmaK_req_ready`` fall, the array drains, and
    the run takes 2,560 ``clk`` cycles.
-#. Capture and shift again, keeping the request high, until done (bit 2) is
-   high and busy (bit 1) is low. Read once more, because a status change
-   reaches the capture input within three ``clk_ring`` cycles.
+#. Capture and shift again, keeping the request high, until the
+   acknowledge (bit 0) reads high, and read once more, so that busy, done and
+   aborted belong to the new run. Then continue until busy (bit 1) is low and
+   done (bit 2) or aborted (bit 3) is high, and read once more, because a
+   status change reaches the capture input within three ``clk_ring`` cycles.
+   Where busy, done and aborted all read low, a core reset has cleared the
+   status or has taken the request before a run started, and the run must be
+   requested again.
 #. To run again, write the request low, then high.
 
 .. list-table:: Status word
@@ -591,7 +596,7 @@ read through the 40-bit ring register on ``clk_ring``. The sequence that
    * - 2
      - done: the last run ended normally
    * - 3
-     - aborted: a run ended without done
+     - aborted: a core reset stopped the last run
    * - [11:4]
      - conflict bits of PEs 0 to 7
    * - [35:12]

@@ -271,10 +271,11 @@ capture.
      - BIST busy
      - conflict clear, a level
    * - 2
-     - BIST done: the last run ended normally
+     - BIST done: the last run ended normally; cleared when the next run
+       starts
      -
    * - 3
-     - BIST aborted: a run ended without done
+     - BIST aborted: a core reset stopped the last run
      -
    * - [11:4]
      - conflict bits of PEs 0 to 7
@@ -289,10 +290,22 @@ capture.
 
 Status bits cross into ``clk_ring`` through synchronizers, so a change in the
 core reaches the capture input within three ``clk_ring`` cycles. BIST done
-is set one ``clk`` cycle before busy falls. The aborted bit is kept in the
-ring: it is set when busy falls while done is low, and cleared by
-``ring_rst_n`` and when busy rises. The conflict clear bit, while high, holds
-every conflict bit at zero.
+is set one ``clk`` cycle before busy falls. The conflict clear bit, while
+high, holds every conflict bit at zero. A core reset clears busy, done, the
+conflict bits and the fail bits, so a change in the few cycles before it may
+never be captured.
+
+A core reset can end a run within one ``clk`` cycle, which no ``clk_ring``
+edge need sample, so the aborted bit does not rest on busy. A core edge that
+samples ``rst_n`` low while a run is busy sets a stop flag, which ``rst_n``
+does not clear. The flag stays high until the ring has synchronized it and
+sent it back. The ring sets aborted when the flag arrives, within four
+``clk_ring`` cycles of the reset's first edge, and clears it with
+``ring_rst_n`` and when busy rises. Every run stopped from edge ``s + 1`` to
+edge ``f + 2`` (section "BIST") therefore reads as aborted, and this includes
+a core reset whose first edge is ``f + 1`` or ``f + 2``. A core reset whose
+first edge is ``f + 3`` or later finds no run busy and reads busy, done and
+aborted low.
 
 Broadcast
 ---------
@@ -307,6 +320,9 @@ high at edge ``t`` and the array is out of reset, and one of these holds:
 * ``flag_ready`` is high in cycle ``t - 1``, so a control processor that
   registers ``flag_ready`` may send one more operation after it falls;
 * the word is a slot word of a load-VLIW that was accepted.
+
+The array is out of reset from cycle ``r + 4`` of the last core reset (``r``
+as in "Core reset ``rst_n``" below).
 
 Any other word is ignored. The control processor must finish a load-VLIW that
 it has started, whatever ``flag_ready`` does.
@@ -370,7 +386,8 @@ DMA channels
 ------------
 
 A request is accepted at edge ``t`` when ``dmaK_req_valid`` and
-``dmaK_req_ready`` are both high in cycle ``t``. It takes its bank at the
+``dmaK_req_ready`` are both high in cycle ``t``. A master may withdraw or
+change a request that has not been accepted. A request takes its bank at the
 first edge ``g > t`` at which the bank is free for it and the request ahead of
 it in the channel has taken its bank, and its response is offered from cycle
 ``g + 2`` until it is taken. There is exactly one response
@@ -422,10 +439,10 @@ edge after it that samples it high.
 
 * From cycle ``e + 1``, ``flag_valid``, ``flag_ready``, ``dmaK_req_ready`` and
   ``dmaK_rsp_valid`` are low.
-* Operations accepted before edge ``e`` give no flags. Their effect on the
-  register file, address registers, accumulators and memories is not
-  specified: those that reach their write edge by ``e + 3`` may complete,
-  and no such write takes place after edge ``e + 3``.
+* Operations accepted before edge ``e`` give no flags. They set no conflict
+  bit. Their effect on the register file, address registers, accumulators
+  and memories is not specified: those that reach their write edge by
+  ``e + 3`` may complete, and no such write takes place after edge ``e + 3``.
   Accepted DMA requests and waiting responses are discarded. A load-VLIW in
   progress is dropped.
 * From cycle ``r + 4``, ``flag_ready`` and both ``dmaK_req_ready`` are high.
@@ -451,16 +468,21 @@ Ring reset ``ring_rst_n``
 bit at each ``clk_ring`` edge that samples it low. ``ring_so`` is low from the
 next ``clk_ring`` cycle. The core keeps running. A BIST request that falls
 from 1 to 0 through the reset does not start BIST. A capture, shift or update
-in the first ``clk_ring`` cycle after the reset acts normally.
+in the first ``clk_ring`` cycle after the reset acts normally. A run that a
+core reset stops while ``ring_rst_n`` is sampled low, or within three ``clk``
+cycles after the first ``clk_ring`` edge that samples it high, may or may not
+read as aborted, because the ring reset releases the stop flag.
 
 BIST
 ----
 
 BIST starts at the first ``clk`` edge ``s`` at which the synchronized request
-is high, its previous value is low, ``rst_n`` is high and no run is busy. The
-core's copy of the request (the acknowledge bit) reloads every cycle, during
-``rst_n`` too. A start in the cycles after a core reset, before ``flag_ready``
-rises, waits in its drain until the array is ready.
+is high, its previous value is low, ``rst_n`` is high and no run is busy.
+This is the second ``clk`` edge after the first ``clk`` edge that follows the
+ring's update, or the third where the first synchronizer stage misses the
+change. The core's copy of the request (the acknowledge bit) reloads every
+cycle, during ``rst_n`` too. A start in the cycles after a core reset, before
+``flag_ready`` rises, waits in its drain until the array is ready.
 
 * From cycle ``s + 1``, ``flag_ready`` and both ``dmaK_req_ready`` are low.
   An operation offered in cycle ``s + 1`` is still accepted if ``flag_ready``
@@ -468,14 +490,17 @@ rises, waits in its drain until the array is ready.
 * The array completes every accepted operation and any LV in progress, and
   the DMA channels complete the bank accesses of their accepted requests.
   Responses may still wait for ``rsp_ready``.
-* BIST then runs March C- on all 24 macros for 2,560 cycles, taking the
-  macros 13 cycles after the last accepted word at the earliest. No PE state
-  and no bank access changes meanwhile.
+* BIST then runs March C- on all 24 macros for 2,560 cycles. It takes the
+  macros at the latest of edge ``s + 3``, edge ``r + 4`` of the last core
+  reset, edge ``L + 13`` for the last word ``L`` accepted since that reset,
+  and edge ``g + 3`` for the last bank edge ``g`` of an accepted DMA request.
+  No PE state and no bank access changes meanwhile.
 * At edge ``f``, one edge after the last read, the fail bits are final.
   Done is set at ``f + 1`` and busy falls at ``f + 2``, so done reaches the
-  ring no earlier than any fail bit. From cycle ``f + 1``, ``flag_ready`` and
-  both ``dmaK_req_ready`` are high again, and every macro holds zeros where
-  no fault was found.
+  ring no earlier than any fail bit. From cycle ``f + 1``, ``flag_ready`` is
+  high again, and so is each ``dmaK_req_ready`` whose channel holds fewer
+  than four responses not yet taken. Every macro then holds zeros where no
+  fault was found.
 * A rising request while a run is busy is ignored.
 
 A request that stays high starts one run. To run again, the ring writes the

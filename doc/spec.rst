@@ -621,7 +621,8 @@ All resets are synchronous and active low.
 
 * ``rst_n`` clears the core's control state: pipeline valid bits, load-VLIW
   state, the VLIW bases, DMA channels (accepted requests are discarded),
-  flag registers, conflict bits, BIST state and status. The register file,
+  flag registers, conflict bits, BIST state and status, apart from the stop
+  flag of a run that it ends, which the ring reads as aborted. The register file,
   address registers, accumulators and memories keep their contents, which are
   undefined after power-up. The link and the ring keep running. The DMA master
   must be reset with the array (design review R5).
@@ -629,7 +630,8 @@ All resets are synchronous and active low.
   register a tile, and the top holds ``link_out_valid`` low while it is
   asserted. It must stay low for at least 10 cycles.
 * ``ring_rst_n`` clears the ring's shift and update registers and its abort
-  bit. The core keeps running.
+  bit, and releases a stop flag that the ring has not yet taken. The core
+  keeps running.
 
 The outcome of each reset at the ports, cycle by cycle, is in the interface
 document.
@@ -792,6 +794,14 @@ edge, and the link data runs east on M6 over the register file.
      - ``link_in_*`` (290 pins)
    * - east
      - ``link_out_*`` (290 pins), at the heights of the matching west pins
+
+A tile raises ``flag_out_valid`` for one cycle for every XV, masked or not,
+from its E8 flag register. ``flag_out`` carries the flags of section "Flags",
+zero for a masked PE and for an XV with no slot enabled. ``bank_conflict`` is
+high for one cycle, in the same cycle as ``flag_out_valid``, for each XV whose
+LU and SU meet on one bank. The tile registers ``rst_n_in``, so a memory write
+may still take place at the edge after the one that samples ``rst_n_in`` low,
+and none later.
 
 The top has two rows of four tiles. Row A (tiles 0 to 3, R0) lies at the top
 of the die and carries the link west to east. Row B (tiles 4 to 7, R180,

@@ -4,6 +4,7 @@ module pea_bist (
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              ring_request,      // clk_ring level
+  input  logic              ring_release,      // clk_ring level
 
   // DRAIN
   input  logic              quiet,
@@ -23,6 +24,7 @@ module pea_bist (
   output logic              ack,
   output logic              busy,
   output logic              done,
+  output logic              stop,
   output logic [23:0]       fail               // 3p bank 0, 3p + 1 bank 1, 3p + 2 line
 );
 
@@ -39,6 +41,7 @@ module pea_bist (
   localparam logic [2:0] FINAL_ELEMENT = 3'd5;
 
   logic       request;
+  logic       release_seen;
   logic       start;
   state_t     state;
   logic [2:0] element;
@@ -68,6 +71,24 @@ module pea_bist (
 
   assign start = rst_n & request & ~ack & (state == IDLE);
   assign hold  = start | (state == DRAIN) | (state == MARCH);
+
+  // STOPPED RUN
+  // A core reset can end a run within one clk cycle, which the ring's
+  // synchronizers may never sample, so the stop is held until the ring sends it
+  // back. rst_n leaves it alone; a ring reset releases it.
+  sync_2ff u_release_sync (
+    .clk   (clk),
+    .d     (ring_release),
+    .q     (release_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n & busy) begin
+      stop <= 1'b1;
+    end else if (release_seen) begin
+      stop <= 1'b0;
+    end
+  end
 
   // SEQUENCE
   assign reading     = (element != 3'd0) & ~second;

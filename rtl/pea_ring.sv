@@ -12,11 +12,13 @@ module pea_ring (
   input  logic        bist_ack,
   input  logic        bist_busy,
   input  logic        bist_done,
+  input  logic        bist_stop,
   input  logic [7:0]  conflict,
   input  logic [23:0] fail,
 
   // CONTROL BITS
   output logic        bist_request,
+  output logic        bist_release,
   output logic        conflict_clear
 );
 
@@ -29,6 +31,7 @@ module pea_ring (
   logic                   busy_seen;
   logic                   done_seen;
   logic                   busy_last;
+  logic                   stop_seen;
   logic                   aborted;
   logic [39:0]            chain;
 
@@ -50,18 +53,29 @@ module pea_ring (
   assign done_seen = status[2];
 
   // ABORTED RUN
-  // done rises one clk cycle before busy falls, so a run that ended normally
-  // always shows done by the time its busy fall is seen here.
+  // The core holds a stopped run's flag until bist_release returns it. The
+  // release is high through a ring reset too, so the core drops a stop that
+  // the reset has cleared, and a flag left high across the reset sets nothing.
+  sync_2ff u_stop_sync (
+    .clk   (clk_ring),
+    .d     (bist_stop),
+    .q     (stop_seen)
+  );
+
+  always_ff @(posedge clk_ring) begin
+    bist_release <= ~ring_rst_n | stop_seen;
+  end
+
   always_ff @(posedge clk_ring) begin
     if (!ring_rst_n) begin
       busy_last <= 1'b0;
       aborted   <= 1'b0;
     end else begin
       busy_last <= busy_seen;
-      if (busy_seen & ~busy_last) begin
-        aborted <= 1'b0;
-      end else if (~busy_seen & busy_last & ~done_seen) begin
+      if (stop_seen & ~bist_release) begin
         aborted <= 1'b1;
+      end else if (busy_seen & ~busy_last) begin
+        aborted <= 1'b0;
       end
     end
   end

@@ -281,6 +281,8 @@ package pea_model_pkg;
     logic [1:0]   ctrl;
     bit           ab_val;
     realtime      ab_stable;
+    realtime      stop_time;        // edge of the last core reset that stopped a run
+    realtime      ring_reset_end;   // first ring edge after the last one that sampled ring_rst_n low
     logic [39:0]  st_val;
     realtime      st_stable [40];
     bit           req_event;
@@ -345,6 +347,8 @@ package pea_model_pkg;
       clr_core = 0;
       ab_val = 0;
       ab_stable = inf_time;
+      stop_time = -inf_time;
+      ring_reset_end = -inf_time;
       ctrl = 2'b00;
       sr = '0;
       sr_k = '0;
@@ -1215,6 +1219,9 @@ package pea_model_pkg;
         end else if (bist == B_PENDING) begin
           fail("core reset while a BIST start was pending; the bench must not do this");
           bist = B_IDLE;
+        end else if (bist_runs > 0 && e - f_edge <= 2) begin
+          // busy is still high at f + 1 and f + 2, so the run reads as stopped
+          bist_stop(e);
         end
         set_status(1, 1'b0, edge_time(e + 6));
         set_status(2, 1'b0, edge_time(e + 6));
@@ -1236,7 +1243,7 @@ package pea_model_pkg;
     // BIST
     function void bist_abort(longint e);
       bist = B_IDLE;
-      bist_aborts++;
+      bist_stop(e);
       for (int p = 0; p < NPE; p++) begin
         for (int b = 0; b < 2; b++)
           for (int w = 0; w < 256; w++) begin
@@ -1249,9 +1256,18 @@ package pea_model_pkg;
           line_k[p][l] = 1;
         end
       end
-      ab_val = 1;
-      ab_stable = edge_time(e + 6) + 3.0 * ring_period;
       note("BIST aborted by core reset");
+    endfunction
+
+    // The stop reaches aborted within four ring cycles of edge e. A ring reset releases the stop, so
+    // near one aborted may read either way.
+    function void bist_stop(longint e);
+      bist_aborts++;
+      stop_time = edge_time(e);
+      ab_val = 1;
+      ab_stable = stop_time + 4.0 * ring_period;
+      if (stop_time <= ring_reset_end + 3.0 * clk_period)
+        ab_stable = inf_time;
     endfunction
 
     function void bist_end(longint f);
@@ -1725,8 +1741,14 @@ package pea_model_pkg;
           set_status(0, 1'b0, t + 6.0 * clk_period);
         end
         ctrl = 2'b00;
-        ab_val = 0;
-        ab_stable = t;
+        if (t < stop_time + 4.0 * ring_period) begin
+          ab_val = 1;
+          ab_stable = inf_time;
+        end else begin
+          ab_val = 0;
+          ab_stable = t;
+        end
+        ring_reset_end = t + ring_period;
         ring_known = 1;
         return;
       end

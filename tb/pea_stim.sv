@@ -169,6 +169,14 @@ package pea_stim_pkg;
         ring_q.push_back('{rst_n: 1'b1, shift: 1'b1, sample: 1'b1, default: 1'b0});
     endfunction
 
+    // A read that shifts in new control bits and updates them.
+    function void ring_queue_exchange(logic [1:0] ctrl);
+      ring_q.push_back('{rst_n: 1'b1, capture: 1'b1, default: 1'b0});
+      for (int i = 0; i < 40; i++)
+        ring_q.push_back('{rst_n: 1'b1, shift: 1'b1, sample: 1'b1, si: (i < 2) ? ctrl[i] : 1'b0, default: 1'b0});
+      ring_q.push_back('{rst_n: 1'b1, update: 1'b1, default: 1'b0});
+    endfunction
+
     // OPERAND VALUES
     function logic [31:0] edge_value(int i);
       case (i % 24)

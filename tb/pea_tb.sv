@@ -20,14 +20,23 @@ module pea_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A test moves the ring's phase by setting ring_delay_ns, which stretches the next low half-cycle once.
+  // ring_next_ns is set before the falling edge, so the ring agent reads the time of the coming rise.
+  real ring_delay_ns;
+  real ring_next_ns;
+
   initial begin
     clk_ring = 1'b0;
+    ring_delay_ns = 0.0;
+    ring_next_ns = RING_PHASE;
     #(RING_PHASE);
     forever begin
       clk_ring = 1'b1;
       #(RING_NS / 2.0);
+      ring_next_ns = $realtime + RING_NS / 2.0 + ring_delay_ns;
+      ring_delay_ns = 0.0;
       clk_ring = 1'b0;
-      #(RING_NS / 2.0);
+      #(ring_next_ns - $realtime);
     end
   end
 
@@ -145,6 +154,17 @@ module pea_tb;
   longint  flag_window_hi;
   longint  flag_window_count;
 
+  // PLANNED CORE RESET
+  // A core reset on the edge `plan_offset` after the edge that a flag_ready change names: s when it
+  // falls, f when it rises. It is placed in the cycle that shows the change, so an offset of 1 works.
+  bit      plan_armed;
+  bit      plan_rise;
+  int      plan_offset;
+  int      plan_length;
+  longint  plan_base;        // s or f
+  longint  plan_first;       // first edge of the reset
+  logic    ready_last;
+
   // CORE CYCLE
   // Runs in the middle of each clk cycle: samples that cycle's outputs, chooses its inputs,
   // steps the model through the coming edge and drives the pins.
@@ -165,6 +185,14 @@ module pea_tb;
 
     if (flag_valid === 1'b1 && cycle >= flag_window_lo && cycle < flag_window_hi)
       flag_window_count++;
+
+    // planned core reset
+    if (plan_armed && ready_last === !plan_rise && flag_ready === plan_rise) begin
+      plan_base = cycle - 1;
+      plan_first = plan_base + plan_offset;
+      plan_armed = 0;
+    end
+    ready_last = flag_ready;
 
     // broadcast
     in.bc_valid = 1'b0;
@@ -209,7 +237,7 @@ module pea_tb;
     for (int i = 0; i < 9; i++)
       in.link_in_data[32*i +: 32] = (quiet && !in.link_in_valid) ? 32'd0 : st.rnd32();
 
-    in.rst_n = rst_ctl;
+    in.rst_n = rst_ctl && !(cycle >= plan_first && cycle < plan_first + plan_length);
     in.link_rst_n = link_rst_ctl;
 
     model.step(in, out, $realtime + period_ns / 2.0);
@@ -250,7 +278,7 @@ module pea_tb;
     in.capture = item.capture;
     in.update = item.update;
     in.si = item.si;
-    model.ring_step(in, so, $realtime + RING_NS / 2.0);
+    model.ring_step(in, so, ring_next_ns);
     ring_rst_n = in.rst_n;
     ring_shift = in.shift;
     ring_capture = in.capture;
@@ -1780,7 +1808,120 @@ module pea_tb;
       bench_fail($sformatf("fail bits %06h after a core reset", status[35:12]));
     if (model.bist_runs != 2)
       bench_fail($sformatf("%0d BIST runs, expected 2", model.bist_runs));
+
+    // core resets from s + 1 to f + 3
+    wait_dma();
+    bist_stop_cases();
     finish_test();
+  endtask
+
+  // BIST STOPPED BY A CORE RESET
+  localparam logic [39:0] STATUS_STOPPED = {4'b1010, 24'd0, 8'd0, 4'b1001};
+  localparam logic [39:0] STATUS_CLEARED = {4'b1010, 24'd0, 8'd0, 4'b0001};
+
+  // One run, started from a cleared ring with the ring's rising edges `phase` ns after a clk rising
+  // edge, and a core reset at edge s + offset, or f + offset, for `length` cycles. The status is read
+  // 8 ring cycles after flag_ready is high again.
+  task automatic bist_stop_case(bit from_end, int offset, int length, real phase, logic [39:0] expected,
+                                output bit stuck);
+    logic [39:0] status;
+    longint      limit;
+    real         step;
+    string       name;
+    stuck = 0;
+    name = $sformatf("reset at %s + %0d for %0d cycles, ring phase %0.2f ns", from_end ? "f" : "s", offset,
+                     length, phase);
+
+    // ring phase
+    wait_ring();
+    step = phase - (ring_next_ns - period_ns / 2.0);
+    step = step - period_ns * $floor(step / period_ns);
+    ring_delay_ns = step;
+    while (ring_delay_ns != 0.0)
+      @(posedge clk);
+
+    // cleared ring, then the start
+    st.ring_reset(4);
+    plan_rise = from_end;
+    plan_offset = offset;
+    plan_length = length;
+    plan_first = -1;
+    plan_armed = 1;
+    st.ring_samples.delete();
+    st.ring_queue_exchange(2'b01);
+    ring_collect(status);
+    if (status !== {4'b1010, 36'd0})
+      bench_fail($sformatf("%s: status before the run %010h", name, status));
+
+    // run and core reset
+    limit = cycle + (from_end ? 4000 : 1000);
+    while ((plan_armed || cycle <= plan_first + plan_length) && cycle < limit)
+      @(posedge clk);
+    if (plan_armed) begin
+      plan_armed = 0;
+      bench_fail($sformatf("%s: flag_ready did not %s", name, from_end ? "rise" : "fall"));
+      stuck = 1;
+      return;
+    end
+    limit = cycle + 40;
+    while (flag_ready !== 1'b1 && cycle < limit)
+      @(posedge clk);
+    if (flag_ready !== 1'b1) begin
+      bench_fail($sformatf("%s: flag_ready low after the reset", name));
+      stuck = 1;
+      return;
+    end
+
+    repeat (8)
+      @(posedge clk_ring);
+    ring_read(status);
+    if (status !== expected)
+      bench_fail($sformatf("%s: %s = %0d, status %010h, expected %010h", name, from_end ? "f" : "s",
+                           plan_base, status, expected));
+  endtask
+
+  // Runs stopped by a core reset on an idle array, each from a cleared ring.
+  task automatic bist_stop_cases();
+    localparam real PHASE_STEP = 0.19;    // not a divisor of 1.25 ns, so eight steps wrap past a clk period
+    int  lengths [2] = '{1, 16};
+    real phase;
+    bit  stuck;
+    int  cases;
+    int  stopped;
+    int  aborts;
+    quiet = 1;
+    link_mode = 0;
+    watchdog_cycles = cycle + 170000;
+    stuck = 0;
+    cases = 0;
+    stopped = 0;
+    aborts = model.bist_aborts;
+
+    // reset from s + 1 to s + 10
+    for (int p = 0; p < 8 && !stuck; p++) begin
+      phase = 0.05 + PHASE_STEP * p;
+      phase = phase - period_ns * $floor(phase / period_ns);
+      foreach (lengths[i])
+        for (int k = 1; k <= 10 && !stuck; k++) begin
+          bist_stop_case(0, k, lengths[i], phase, STATUS_STOPPED, stuck);
+          cases++;
+          stopped++;
+        end
+    end
+
+    // reset at f + 1 and f + 2 stops the run, from f + 3 it has ended
+    for (int j = 1; j <= 3 && !stuck; j++)
+      for (int p = 0; p < 2 && !stuck; p++) begin
+        phase = 0.11 + 0.63 * p;
+        bist_stop_case(1, j, lengths[p], phase, (j < 3) ? STATUS_STOPPED : STATUS_CLEARED, stuck);
+        cases++;
+        if (j < 3)
+          stopped++;
+      end
+
+    $display("stopped runs: %0d cases, %0d to read as aborted", cases, stopped);
+    if (!stuck && model.bist_aborts - aborts != stopped)
+      bench_fail($sformatf("model counts %0d stopped runs, expected %0d", model.bist_aborts - aborts, stopped));
   endtask
 
   // RANDOM MIX
@@ -1882,6 +2023,13 @@ module pea_tb;
     flag_window_lo = -1;
     flag_window_hi = -1;
     flag_window_count = 0;
+    plan_armed = 0;
+    plan_rise = 0;
+    plan_offset = 0;
+    plan_length = 0;
+    plan_base = -1;
+    plan_first = -1;
+    ready_last = 1'b0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
