@@ -2,15 +2,12 @@ source flow/scripts/common.tcl
 read_db $build/3_pdn.odb
 
 # BUMP LATTICE
-# VDD bumps sit where both lattice indices are even and VSS bumps where both are odd, which puts each supply on
-# its own grid of bump_pitch, the two grids offset by half a pitch in both directions.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
-set half [expr {$bump_pitch / 2}]
-set columns [expr {int(floor($width / $half))}]
-set rows [expr {int(floor($height / $half))}]
+set columns [bump_count $width]
+set rows [bump_count $height]
 set origin_x [bump_origin $width]
 set origin_y [bump_origin $height]
 
@@ -36,10 +33,11 @@ foreach net {VDD VSS} parity {0 1} {
   set straps [m9_straps $net]
   set points {}
   set bumps 0
-  for {set column $parity} {$column < $columns} {incr column 2} {
-    set x [expr {$origin_x + $column * $half}]
-    for {set row $parity} {$row < $rows} {incr row 2} {
-      set y [expr {$origin_y + $row * $half}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$origin_x + $column * $bump_pitch}]
+    for {set row 0} {$row < $rows} {incr row} {
+      if {($column + $row) % 2 != $parity} continue
+      set y [expr {$origin_y + $row * $bump_pitch}]
       set fed 0
       foreach strap $straps {
         lassign $strap left bottom right top

@@ -42,18 +42,25 @@ set pdn_straps {
 set bump_pitch 50.0
 set bump_size 16.0
 
-# The M8 and M9 mesh has a strap of each supply every bump_pitch / mesh_division. An odd division puts a strap
-# of its own supply under the centre of every bump, and seven put three straps under each bump.
+# The M8 and M9 mesh has a strap of each supply every bump_pitch / mesh_division. Every bump column and row
+# holds both supplies, so the mesh is set a quarter of its pitch off the bump centres, which puts a VDD strap on
+# one side of each centre and a VSS strap on the other. Nine divisions put three straps of each supply under
+# each bump and leave 1.18 um between straps, where the wide-metal rule asks 1.0 um.
 set mesh_width 1.6
-set mesh_division 7
+set mesh_division 9
 
-# The VDD bumps lie on a square lattice of bump_pitch, centred on the die, and the VSS bumps on the same lattice
-# moved by half a pitch in both directions.
+# The bumps lie on one square lattice of bump_pitch, centred on the die, with as many columns and rows as fit
+# wholly on it. VDD and VSS alternate along each row and column, VDD where the two indices add up to an even
+# number.
 proc bump_origin {length} {
-  global bump_pitch
-  set half [expr {$bump_pitch / 2}]
-  set count [expr {int(floor($length / $half))}]
-  return [expr {($length - ($count - 1) * $half) / 2}]
+  global bump_pitch bump_size
+  set count [bump_count $length]
+  return [expr {($length - ($count - 1) * $bump_pitch) / 2}]
+}
+
+proc bump_count {length} {
+  global bump_pitch bump_size
+  return [expr {int(floor(($length - $bump_size) / $bump_pitch)) + 1}]
 }
 
 # ELECTRICAL REPAIR

@@ -16,7 +16,7 @@ foreach layer {M5 M6 M7} {
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
-# The M8 and M9 straps of each supply pass through the centres of its bumps.
+# The M8 and M9 straps of the two supplies lie a quarter of the mesh pitch either side of each bump centre.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -24,7 +24,8 @@ set mesh_pitch [expr {round($bump_pitch / $mesh_division * 1000) / 1000.0}]
 set mesh_spacing [expr {round(($mesh_pitch / 2 - $mesh_width) * 1000) / 1000.0}]
 foreach layer {M8 M9} length [list [$die dy] [$die dx]] start [list [$core yMin] [$core xMin]] {
   set origin [bump_origin [ord::dbu_to_microns $length]]
-  set offset [expr {fmod($origin - [ord::dbu_to_microns $start], $mesh_pitch)}]
+  set first [expr {$origin - $mesh_pitch / 4 - $mesh_width / 2 - [ord::dbu_to_microns $start]}]
+  set offset [expr {fmod($first + 2 * $mesh_pitch, $mesh_pitch)}]
   add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset $offset -starts_with POWER
 }
