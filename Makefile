@@ -155,19 +155,23 @@ define run_check
 	  grep -E '^(FAIL|flow gate|floorplan rules|utilization|[0-9]+ scan)' build/$(1)/logs/$(2).log; exit $$status
 endef
 
-# level_checks LEVEL: the flow gate and the floorplan rules on the globally placed design
+# level_checks LEVEL: the flow gate and the floorplan rules on the globally placed design, and the gate in shift
+# on the finished layout, whose chains are stitched
 define level_checks
 $(1)-check-gate: build/$(1)/4_gpl.odb
 	$$(call run_check,$(1),gate_func,STAGE=4_gpl MODE=func $$(OPENROAD) flow/checks/flow_gate.tcl)
 	$$(call run_check,$(1),gate_shift,STAGE=4_gpl MODE=shift $$(OPENROAD) flow/checks/flow_gate.tcl)
 	@! grep -E 'STA-[0-9]+.*not found' build/$(1)/logs/[0-9]_*.log build/$(1)/logs/gate_func.log build/$(1)/logs/gate_shift.log
 
+$(1)-check-gate-final: build/$(1)/final.odb
+	$$(call run_check,$(1),gate_shift_final,STAGE=final MODE=shift $$(OPENROAD) flow/checks/flow_gate.tcl)
+
 # A level may judge its floorplan on the legalized placement (FLOORPLAN_STAGE.LEVEL), where global placement
 # leaves cells overhanging the core's edge.
 FLOORPLAN_STAGE.$(1) ?= 4_gpl
 $(1)-check-floorplan: build/$(1)/$$(FLOORPLAN_STAGE.$(1)).odb
 	$$(call run_check,$(1),floorplan_rules,DESIGN=build/$(1)/$$(FLOORPLAN_STAGE.$(1)).odb $$(OPENROAD) flow/checks/floorplan_rules.tcl)
-.PHONY: $(1)-check-gate $(1)-check-floorplan
+.PHONY: $(1)-check-gate $(1)-check-gate-final $(1)-check-floorplan
 endef
 
 # On the 64.8 um tile, global placement leaves a few flops overhanging the core's edge, which legalization
@@ -206,6 +210,10 @@ check-gate-bad: build/pea_tile/4_gpl.odb
 	$(call expect_failure,pea_tile,gate_bad_unconstrained,FAIL check_setup,SDC=$(SCRATCH)/unconstrained.sdc STAGE=4_gpl MODE=func $(OPENROAD) flow/checks/flow_gate.tcl)
 	$(call plant,pea_tile,build/pea_tile/4_gpl.odb,supply_open,$(SCRATCH)/supply_open.odb)
 	$(call expect_failure,pea_tile,gate_bad_supply,is not on a POWER net,DESIGN=$(SCRATCH)/supply_open.odb STAGE=4_gpl MODE=func $(OPENROAD) flow/checks/flow_gate.tcl)
+	sed '/^set_case_analysis 1 \[get_ports test_mode\]/i set_case_analysis 1 [get_ports scan_en]' flow/sdc/pea_tile.shift.sdc \
+	  > $(SCRATCH)/scan_held.sdc
+	@grep -qF 'set_case_analysis 1 [get_ports scan_en]' $(SCRATCH)/scan_held.sdc
+	$(call expect_failure,pea_tile,gate_bad_scan_held,register clock pins have no clock in shift,SDC=$(SCRATCH)/scan_held.sdc STAGE=4_gpl MODE=shift $(OPENROAD) flow/checks/flow_gate.tcl)
 
 check-floorplan-bad: build/pea_tile/4_gpl.odb
 	$(call plant,pea_tile,build/pea_tile/4_gpl.odb,pin_edge,$(SCRATCH)/pin_edge.odb)
@@ -313,7 +321,7 @@ signoff-tile: $(SIGNOFF_TILE)
 	$(SIGNOFF) run signoff/pea_tile.toml --record --out build/signoff/pea_tile
 
 signoff-tile-scan: $(SIGNOFF_TILE)
-	$(MAKE) pea_tile-scan-sim pea_tile-scan-sim-bad SCAN_NETLIST=build/pea_tile/final.v
+	$(MAKE) pea_tile-check-gate-final pea_tile-scan-sim pea_tile-scan-sim-bad SCAN_NETLIST=build/pea_tile/final.v
 
 # The top's levels check reads the tile's own sign-off report, which the tile's run empties and writes again, so
 # the top's run waits for it (started together, the top's levels check found no tile report and failed).
@@ -321,7 +329,7 @@ signoff-top: $(SIGNOFF_TOP) signoff/pea_top.bumps.toml signoff-tile
 	$(SIGNOFF) run signoff/pea_top.toml --record --out build/signoff/pea_top
 
 signoff-top-scan: $(SIGNOFF_TOP)
-	$(MAKE) pea_top-scan-sim pea_top-scan-sim-bad TOP_SCAN_NETLIST=build/pea_top/final.v
+	$(MAKE) pea_top-check-gate-final pea_top-scan-sim pea_top-scan-sim-bad TOP_SCAN_NETLIST=build/pea_top/final.v
 
 signoff-flat: $(SIGNOFF_TOP)
 	$(MAKE) flat-timing flat-timing-bad

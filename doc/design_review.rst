@@ -7,7 +7,8 @@ concrete failing case; the plan was fixed and the specification carries the
 fix. A second reading of the plan against the requirements added S1 to S5,
 and the first top clock tree run added S6. The review of the first full
 pass (both levels routed and run through sign-off) added C1 to C7 and moved
-the tile's outline (R12); the closure's runs added C8 to C20.
+the tile's outline (R12); the closure's runs added C8 to C20, and faults
+found in release 1.1 added C21 to C23.
 The last column names the bench run or flow run that covers the finding; a
 finding stays open until that run passes.
 
@@ -86,9 +87,10 @@ finding stays open until that run passes.
      - VDD and VSS bumps alternating on one 50 um grid give each rail one bump
        per 5,000 um2, about 4.3% drop at full load against a 1.9% share.
      - serious
-     - Each rail on its own 50 um grid, offset by 25 um; the top mesh reaches
-       the macros' M4 rails.
-     - first static IR run at the top, against 1.9%
+     - The bumps stay on the one alternating 50 um lattice. The top's M8 and
+       M9 mesh carries nine straps of each supply per 50 um and reaches the
+       macros' M4 rails.
+     - top sign-off ``ir`` against 1.9%, ``make ir-maps`` against 3%
    * - R11
      - If masked PEs still read their line memories, partial load reaches 70%
        of full-load power against a 50% limit.
@@ -456,3 +458,35 @@ finding stays open until that run passes.
        the reference for sign-off: ``make flat-timing`` and the ECO's
        25 ps margin (C19) cover the difference.
      - ``make handoff-check``
+   * - C21
+     - A core reset at edge ``s + 2`` of a BIST run clears busy two core
+       cycles after it rose. The ring sees busy only through its
+       synchronizer on ``clk_ring`` and set aborted only on busy falling
+       without done, so in about one case of three the ring read
+       ``a000000001`` and a ring master polling for done or aborted waited
+       for ever. Resets at ``s + 1`` to ``s + 5`` could all miss.
+     - serious
+     - The core holds a stop flag from the reset until the ring sends it
+       back, and the ring sets aborted on the flag (*Houilles-PEA
+       interface*, section "Ring register").
+     - bench ``test=bist``
+   * - C22
+     - Both shift-mode SDCs held the port ``scan_en`` at 1, which also holds
+       the SE pin of every clock gate. OpenSTA then disables the gate's
+       clock arc, so 2,932 of the tile's 2,998 flops and 1,057 of the top's
+       1,120 ``clk`` flops had no clock in shift and no check on their SI
+       pin, and the scan enable's own switch was timed in no mode.
+     - serious
+     - Shift mode leaves ``scan_en`` free with an input budget, so the
+       gates pass the clock and every SI, D and SE pin is timed at the test
+       clock. The flow gate fails on any flop without a clock or an SI
+       check in shift.
+     - sign-off ``slack`` in ``shift``, ``make check-gate-bad``
+   * - C23
+     - The bumps stood on two 50 um lattices offset by 25 um, 72 bumps with
+       neighbours 35.4 um apart, where the requirements give 50 um pitch.
+       Every IR figure rested on that denser map.
+     - serious
+     - One alternating 50 um lattice (49 bumps) and a denser M8 and M9 mesh
+       (R10).
+     - top sign-off ``ir``, ``make ir-maps``

@@ -125,7 +125,8 @@ Some properties of the views matter at integration:
   the views carry no on-chip variation. See `Hand-off checks`_ for what that
   costs at the ports.
 * The SDC files are the block's own constraints as sign-off reads them
-  (``scan_en`` and ``test_mode`` held, a driver on every input). Each
+  (``test_mode`` held in both modes, ``scan_en`` held low in the functional
+  mode and free with a budget in shift, a driver on every input). Each
   budget names the register it counts from with ``-reference_pin``, so
   they apply as written to the netlist with its SPEF. For the Liberty view a
   budget counts from the clock at the block's pin plus that register's
@@ -360,8 +361,10 @@ latest arrival after the clock edge and an output budget the time that the
 path outside needs before the next edge. Every minimum budget is 0: an input
 must hold until the edge, and the receiver of an output is taken to need no
 hold time. The shift mode gives every port 550 ps in and 500 ps out
-on its clock at a 10 ns period, with ``scan_en`` and ``test_mode`` held
-high.
+on its clock at a 10 ns period, with ``test_mode`` held high. It leaves
+``scan_en`` free, with 550 ps on ``clk`` for the core's flops and on
+``clk_ring`` for the ring's, so that the clock gates pass the clock and every
+scan input, data input and scan enable pin is timed at the test clock.
 
 A budget counts from the top's register nearest the mean clock arrival,
 which the SDC names as its reference (``dma1_addr[3]$_DFF_P_/CLK`` for
@@ -527,8 +530,9 @@ shift, where it keeps every SRAM enable and DMA grant low. ``scan_en`` is
 held low in functional operation and high while shifting. The flow times it
 with 250 ps of the 1.25 ns cycle from outside, on ``clk`` and on
 ``clk_ring``, so a change at the pin reaches every flop, those in the tiles
-included, within one core cycle. The shift clock is ``clk`` at
-10 ns (100 MHz), and ``clk_ring`` stays at 10 ns.
+included, within one core cycle. Sign-off times it in shift mode with 550 ps
+of the 10 ns test cycle. The shift clock is ``clk`` at 10 ns (100 MHz), and
+``clk_ring`` stays at 10 ns.
 
 .. list-table:: Scan chains (``make pea_top-scan-sim`` on the final netlist of the release build)
    :header-rows: 1

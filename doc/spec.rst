@@ -834,8 +834,9 @@ Power grid
 
 The tile has M1 and M2 rails with M5 and M6 straps, pinned on M6. The top has
 an M8 and M9 mesh reaching the macros' M4 rails and the tiles' M6 pins. VDD
-bumps lie on a 50 um grid and VSS bumps on their own 50 um grid offset by
-25 um (design review R10).
+and VSS bumps alternate on one 50 um lattice, 7 by 7 over the die, and the
+mesh carries nine straps of each supply per 50 um, three of them under each
+bump (design review R10).
 
 Budgets
 -------

@@ -19,13 +19,50 @@ if {[catch {read_constraints $sdc} message]} {
 set block [ord::get_db_block]
 
 # ENDPOINTS
-# Only the functional mode is held to it. In shift the clock gates' SE is held at 1, and OpenSTA then passes no
-# clock edge through them, so their registers are untimed here (sign-off times them).
-if {$mode eq "func"} {
-  tee -variable setup_report -quiet {check_setup -verbose}
-  if {[string trim $setup_report] ne ""} {
-    puts $setup_report
-    lappend failures "check_setup reports unconstrained or unclocked logic"
+# Both modes are held to it. Shift leaves scan_en free, so the clock gates pass the clock there and the registers
+# behind them are timed as in sign-off.
+tee -variable setup_report -quiet {check_setup -verbose}
+if {[string trim $setup_report] ne ""} {
+  puts $setup_report
+  lappend failures "check_setup reports unconstrained or unclocked logic"
+}
+
+# SHIFT CLOCKS
+# A register counts as clocked where a setup or hold check is clocked at its clock pin. The pin property clocks is
+# no test of this, because it follows the clock network through a clock gate whose SE is held constant.
+if {$mode eq "shift"} {
+  set data_pins [all_registers -data_pins]
+  set clocked {}
+  foreach path [find_timing_paths -to $data_pins -path_delay min_max -group_path_count [expr {2 * [llength $data_pins]}] \
+      -endpoint_path_count 1] {
+    dict set clocked [get_full_name [get_property $path endpoint_clock_pin]] 1
+  }
+  set unclocked {}
+  set clock_pins [all_registers -clock_pins]
+  foreach pin $clock_pins {
+    if {![dict exists $clocked [get_full_name $pin]]} { lappend unclocked [get_full_name $pin] }
+  }
+  if {[llength $unclocked]} {
+    lappend failures "[llength $unclocked] of [llength $clock_pins] register clock pins have no clock in shift,\
+      such as [join [lrange $unclocked 0 4] {, }]"
+  }
+
+  # SCAN INPUT HOLD
+  set scan_inputs [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SI"]
+  set held {}
+  foreach path [find_timing_paths -to $scan_inputs -path_delay min -group_path_count [llength $scan_inputs] \
+      -endpoint_path_count 1] {
+    dict set held [get_full_name [get_property $path endpoint]] 1
+  }
+  set unheld {}
+  foreach pin $scan_inputs {
+    if {[sta::pin_sim_logic_value $pin] eq "X" && ![dict exists $held [get_full_name $pin]]} {
+      lappend unheld [get_full_name $pin]
+    }
+  }
+  if {[llength $unheld]} {
+    lappend failures "[llength $unheld] of [llength $scan_inputs] scan inputs have no hold check in shift,\
+      such as [join [lrange $unheld 0 4] {, }]"
   }
 }
 

@@ -18,8 +18,9 @@ set_timing_derate -late 1.05 -net_delay
 # registers, so that shifting cannot enable a memory, and that path is timed in no mode.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is low in functional operation and switches only in shift mode, which times it at the shift clock.
-# The flow leaves it free (flow_scan_free), so that its repair also sees the hold of the shift paths.
+# scan_en is low in functional operation and switches only under test, where the shift mode times it to every
+# SE pin at the test clock. The flow leaves it free (flow_scan_free), so that its repair also sees the hold of the
+# shift paths.
 if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
   set_case_analysis 0 [get_ports scan_en]
 }

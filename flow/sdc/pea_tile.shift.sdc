@@ -14,8 +14,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SCAN SHIFT
-# Shift holds the scan enable and test mode asserted: the flops take SI and the SRAM enables stay low.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is held high in shift, so that the SRAM enables stay low.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS
@@ -36,7 +35,9 @@ set input_delay [expr {round(0.60 * $period)}]
 set output_delay [expr {round(0.75 * $period)}]
 
 # NORTH: broadcast, reset, index strap, flags, scan
-set north_inputs [get_ports {rst_n_in bc_* pe_index* scan_in*}]
+# scan_en is left free here, because held high it would stop the clock at every clock gate's SE pin. Shift mode
+# then clocks every flop and times its SI and D paths, and scan_en to every SE pin, at the test clock.
+set north_inputs [get_ports {rst_n_in bc_* pe_index* scan_en scan_in*}]
 set north_outputs [get_ports {flag_out* bank_conflict scan_out*}]
 set_input_delay {*}$outside -max $input_delay $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs

@@ -21,8 +21,6 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # SCAN SHIFT
-# The scan enable is held high for the whole of shift mode.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode is held high in shift, as on the tester.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -56,9 +54,11 @@ set_load 10 $ring_outputs
 
 set test_inputs [get_ports scan_in*]
 set test_outputs [get_ports scan_out*]
+set scan_enable [get_ports scan_en]
 set_load 5 $test_inputs
 set_load 5 $test_outputs
-set_load 5 [get_ports {scan_en test_mode}]
+set_load 5 $scan_enable
+set_load 5 [get_ports test_mode]
 
 set ring_test_input [get_ports scan_ring_in]
 set ring_test_output [get_ports scan_ring_out]
@@ -95,6 +95,12 @@ set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 500 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
 
+# scan enable, west edge
+# scan_en is left free here, because held high it would stop the clock at every clock gate's SE pin. Shift mode
+# then clocks every flop and times its SI and D paths, and scan_en to every SE pin, at the test clock.
+set_input_delay {*}$core -max 550 $scan_enable
+set_input_delay {*}$core -min 0 $scan_enable
+
 # PORT BUDGETS ON CLK_RING
 set ring [at_mean_arrival clk_ring]
 
@@ -103,6 +109,10 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# scan enable of the ring's flops, with the budget that it has on clk
+set_input_delay {*}$ring -max 550 -add_delay $scan_enable
+set_input_delay {*}$ring -min 0 -add_delay $scan_enable
 
 # ring scan chain
 set_input_delay {*}$ring -max 4000 $ring_test_input
@@ -120,3 +130,10 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring] 1250
 # Core to ring: no hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+# Scan enable: the tester times scan_en to each domain's own clock, so it carries a budget on each clock and each
+# budget times only the flops of its own domain. Launched from clk into the clk_ring flops, the 1,250 ps crossing
+# bound would count the input delay from the mean clk arrival (about 600 ps) and no capture tree.
+# Launched from clk into the clk_ring flops: timed by its clk_ring budget instead.
+set_false_path -setup -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring]
+# Launched from clk_ring into the clk flops: timed by its clk budget instead.
+set_false_path -setup -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk]
