@@ -90,7 +90,14 @@ Each of these fails on a bad input, which its ``-bad`` target plants.
   planted. Figures are in *Houilles-PEA integration notes*, section
   *Hand-off checks*, and the steps that brought the view there in
   *Hand-off views of the final databases*.
-* ``flow/checks/``: the flow gate and the floorplan rules, run in CI.
+* ``flow/checks/``: the flow gate and the floorplan rules, run in CI on the
+  placed tile. In shift mode the gate also fails on a register clock pin
+  that no timing check is clocked at and on a scan input, driven by a
+  signal, that has no hold check. ``make check-gate-bad`` plants the scan
+  enable held high in a copy of the tile's shift SDC, which stops the clock
+  at every clock gate, and the gate must fail on it. ``make signoff`` runs
+  the shift gate on each level's final layout
+  (``LEVEL-check-gate-final``), where the chains are stitched.
 
 Weaknesses
 ----------

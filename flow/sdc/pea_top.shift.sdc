@@ -131,9 +131,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_r
 # Core to ring: no hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
 # Scan enable: the tester times scan_en to each domain's own clock, so it carries a budget on each clock and each
-# budget times only the flops of its own domain. Launched from clk into the clk_ring flops, the 1,250 ps crossing
-# bound would count the input delay from the mean clk arrival (about 600 ps) and no capture tree.
-# Launched from clk into the clk_ring flops: timed by its clk_ring budget instead.
-set_false_path -setup -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring]
-# Launched from clk_ring into the clk flops: timed by its clk budget instead.
-set_false_path -setup -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk]
+# budget times the flops of its own domain. A change timed to one clock stands for the whole test cycle before
+# the other domain's flops use it, so the two other combinations are bounded by the test period. Under the
+# 1,250 ps crossing bound they would count the input delay from the mean arrival of the launching clock (about
+# 600 ps for clk) and no capture tree.
+# Launched from clk into the clk_ring flops: bounded by the test period.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring] 10000
+# Launched from clk_ring into the clk flops: bounded by the test period.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk] 10000
