@@ -118,7 +118,7 @@ proc swap_gate_flavors {report} {
     if {$keep || $compensate} {
       incr swapped
       set branches $after
-      if {$compensate} { dict set ::gate_compensations $gate [mean_of $values] }
+      if {$compensate} { dict set ::gate_compensations $gate [list [mean_of $values] $late] }
     } else {
       replace_cell $cell $clock_gate_cell
     }
@@ -134,16 +134,39 @@ proc swap_gate_flavors {report} {
 # one at a time, until its registers' mean arrival at SS is back within balance_tolerance / 2 of where it stood
 # before the swap, or clock_gate_enable_buffers are in. The new buffers' short nets carry no parasitics until the
 # repair's extraction. The report gets a line for each gate.
+# A buffer is about 25 ps, and a gate's registers that already stood late before the swap can overshoot: in the
+# build of commit 74bf1dc one buffer took u_dma0.u_pick_gate's registers from 10.3 ps earlier than before the swap
+# to +66.7 ps after the mean, and port skew at SS to 66.9 ps against the 62.5 ps bar. Where the buffers take the
+# gate's latest register more than balance_bar - balance_tolerance / 2 after the mean, and more than
+# balance_tolerance / 2 later than before the swap, they come out again and the gate goes back to its own flavor,
+# as for a swap not kept, which leaves its enable to the timing ECO.
 proc compensate_gates {report} {
-  global balance_buffer balance_tolerance clock_gate_enable_buffers
+  global balance_buffer balance_tolerance balance_bar clock_gate_enable_buffers clock_gate_cell
   set handle [open $report a]
   set added 0
-  dict for {gate mean} $::gate_compensations {
+  set reverted 0
+  dict for {gate before} $::gate_compensations {
+    lassign $before mean late_before
     set cell [get_cells $gate]
     unset_dont_touch $cell
     set count 0
+    set back 0
     while {1} {
-      set now [mean_of [dict get [gate_branches] $gate]]
+      set values [dict get [gate_branches] $gate]
+      set now [mean_of $values]
+      set late [tcl::mathfunc::max {*}$values]
+      if {$count && $late > $balance_bar - $balance_tolerance / 2.0 && $late > $late_before + $balance_tolerance / 2.0} {
+        while {$count} {
+          incr added -1
+          incr count -1
+          if {![unbuffer clkbuf_balance_gate_$added]} { error "compensate_gates: clkbuf_balance_gate_$added stays" }
+        }
+        replace_cell $cell $clock_gate_cell
+        detailed_placement
+        set back 1
+        incr reverted
+        break
+      }
       if {$now >= $mean - $balance_tolerance / 2.0 || $count >= $clock_gate_enable_buffers} break
       insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $gate/CLK] \
         -buffer_name clkbuf_balance_gate_$added -net_name clknet_balance_gate_$added
@@ -152,10 +175,16 @@ proc compensate_gates {report} {
       detailed_placement
     }
     set_dont_touch $cell
-    puts $handle [format "%-44s %d balance buffers ahead of the clock pin: registers' mean %+.1f ps, %+.1f ps before the swap; enable %.1f ps, data %.1f ps, hold %.1f ps" \
-      $gate $count $now $mean [gate_setup_ps $gate] [gate_data_setup_ps $gate] [gate_hold_ps $gate]]
+    if {$back} {
+      set values [dict get [gate_branches] $gate]
+      puts $handle [format "%-44s back to %s: a balance buffer took its latest register to %+.1f ps; registers' mean %+.1f ps, enable %.1f ps, data %.1f ps" \
+        $gate $clock_gate_cell $late [mean_of $values] [gate_setup_ps $gate] [gate_data_setup_ps $gate]]
+    } else {
+      puts $handle [format "%-44s %d balance buffers ahead of the clock pin: registers' mean %+.1f ps, %+.1f ps before the swap; enable %.1f ps, data %.1f ps, hold %.1f ps" \
+        $gate $count $now $mean [gate_setup_ps $gate] [gate_data_setup_ps $gate] [gate_hold_ps $gate]]
+    }
   }
   close $handle
-  utl::info FLW 93 "$added balance buffers ahead of [dict size $::gate_compensations] clock gates swapped for their enables"
+  utl::info FLW 93 "$added balance buffers ahead of [dict size $::gate_compensations] clock gates swapped for their enables, $reverted gates back to their own flavor"
   return $added
 }
