@@ -156,10 +156,15 @@ proc compensate_gates {report} {
       set now [mean_of $values]
       set late [tcl::mathfunc::max {*}$values]
       if {$count && $late > $balance_bar - $balance_tolerance / 2.0 && $late > $late_before + $balance_tolerance / 2.0} {
+        # insert_buffer may number the names that it is given, so each buffer is found as the clock pin's driver.
         while {$count} {
+          set net [get_nets -of_objects [get_pins $gate/CLK]]
+          set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+          if {![string match clkbuf_balance_gate_* $buffer] || ![unbuffer $buffer]} {
+            error "compensate_gates: the balance buffer ahead of $gate ($buffer) stays"
+          }
           incr added -1
           incr count -1
-          if {![unbuffer clkbuf_balance_gate_$added]} { error "compensate_gates: clkbuf_balance_gate_$added stays" }
         }
         replace_cell $cell $clock_gate_cell
         detailed_placement
