@@ -473,9 +473,10 @@ finding stays open until that run passes.
    * - C22
      - Both shift-mode SDCs held the port ``scan_en`` at 1, which also holds
        the SE pin of every clock gate. OpenSTA then disables the gate's
-       clock arc, so 2,932 of the tile's 2,998 flops and 1,057 of the top's
-       1,120 ``clk`` flops had no clock in shift and no check on their SI
-       pin, and the scan enable's own switch was timed in no mode.
+       clock arc, so 2,932 of the tile's 2,998 register clock pins and 1,057
+       of the top's own 1,272 had no clock in shift and no check on their SI
+       pin (the flow gate on the placed levels), and the scan enable's own
+       switch was timed in no mode.
      - serious
      - Shift mode leaves ``scan_en`` free with an input budget, so the
        gates pass the clock and every SI, D and SE pin is timed at the test

@@ -206,12 +206,13 @@ Supply and bumps
 ~~~~~~~~~~~~~~~~
 
 ``VDD`` and ``VSS`` are pins on M9 in the abstract. The top's grid is a mesh
-of M8 and M9 straps 1.6 um wide with a strap of each supply every 7.143 um
-(the 50 um bump pitch over 7), on M7, M6 and M5 straps and M1 and M2 rails,
+of M8 and M9 straps 1.6 um wide with a strap of each supply every 5.556 um
+(the 50 um bump pitch over 9), on M7, M6 and M5 straps and M1 and M2 rails,
 and it reaches the tiles' M6 supply pins and the SRAMs' M4 rails.
 
-The block was analysed with VDD and VSS bumps over the whole die
-(``flow/pea_top/bumps.tcl``, points in ``signoff/pea_top.bumps.toml``):
+The block was analysed with bumps at the required 50 um pitch over the whole
+die, VDD and VSS alternating on one lattice (``flow/pea_top/bumps.tcl``,
+points in ``signoff/pea_top.bumps.toml``):
 
 .. list-table::
    :header-rows: 1
@@ -219,21 +220,20 @@ The block was analysed with VDD and VSS bumps over the whole die
    * - Supply
      - Bumps
      - Centres (um)
-     - Pitch
      - Footprint
    * - VDD
-     - 36 (6 x 6)
-     - x = 21.881 + 50 i, y = 24.500 + 50 j
-     - 50 um
+     - 25
+     - x = 9.381 + 50 i, y = 12.000 + 50 j, i + j even (i, j = 0 to 6)
      - 16 x 16 um
    * - VSS
-     - 36 (6 x 6)
-     - x = 46.881 + 50 i, y = 49.500 + 50 j
-     - 50 um
+     - 24
+     - the same lattice, i + j odd
      - 16 x 16 um
 
-Each bump lies over three M9 straps of its own supply. The chip's bump map
-must keep these lattices, or the top's IR figures below do not hold.
+Neighbouring bumps stand 50 um apart, and each bump lies over three M9
+straps of its own supply. The IR figures below hold for this placement of
+the lattice. A chip whose lattice falls elsewhere over the block must run the
+top's IR analysis again with its own bump centres.
 
 Ports and budgets
 -----------------

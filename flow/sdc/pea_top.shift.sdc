@@ -111,6 +111,8 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan enable of the ring's flops, with the budget that it has on clk
+# The tester times scan_en to each domain's own clock. Its paths from one clock's budget into the other domain's
+# flops keep the crossings' 1,250 ps bound below.
 set_input_delay {*}$ring -max 550 -add_delay $scan_enable
 set_input_delay {*}$ring -min 0 -add_delay $scan_enable
 
@@ -130,12 +132,3 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring] 1250
 # Core to ring: no hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
-# Scan enable: the tester times scan_en to each domain's own clock, so it carries a budget on each clock and each
-# budget times the flops of its own domain. A change timed to one clock stands for the whole test cycle before
-# the other domain's flops use it, so the two other combinations are bounded by the test period. Under the
-# 1,250 ps crossing bound they would count the input delay from the mean arrival of the launching clock (about
-# 600 ps for clk) and no capture tree.
-# Launched from clk into the clk_ring flops: bounded by the test period.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring] 10000
-# Launched from clk_ring into the clk flops: bounded by the test period.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk] 10000
