@@ -111,8 +111,6 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan enable of the ring's flops, with the budget that it has on clk
-# The tester times scan_en to each domain's own clock. Its paths from one clock's budget into the other domain's
-# flops keep the crossings' 1,250 ps bound below.
 set_input_delay {*}$ring -max 550 -add_delay $scan_enable
 set_input_delay {*}$ring -min 0 -add_delay $scan_enable
 
@@ -132,3 +130,12 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring] 1250
 # Core to ring: no hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+# Scan enable: the tester times scan_en to each domain's own clock, and a change stands for the whole test cycle
+# before any flop uses it, so every path from the pin is bounded by the test period, whichever clock's budget
+# launches it. Under the 1,250 ps crossing bound the combination of one clock's budget with the other domain's
+# flops would count the input delay from the mean arrival of the launching clock (about 600 ps for clk) and no
+# capture tree.
+# From the scan enable pin into the clk_ring flops: bounded by the test period.
+set_max_delay -ignore_clock_latency -from $scan_enable -to [get_clocks clk_ring] 10000
+# From the scan enable pin into the clk flops: bounded by the test period.
+set_max_delay -ignore_clock_latency -from $scan_enable -to [get_clocks clk] 10000
