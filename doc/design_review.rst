@@ -478,9 +478,9 @@ finding stays open until that run passes.
        pin (the flow gate on the placed levels), and the scan enable's own
        switch was timed in no mode.
      - serious
-     - Shift mode leaves ``scan_en`` free with an input budget, so the
-       gates pass the clock and every SI, D and SE pin is timed at the test
-       clock. The flow gate fails on any flop without a clock or an SI
+     - Shift mode leaves ``scan_en`` free, bounded by the test period from
+       its pin, so the gates pass the clock and every SI, D and SE pin is
+       timed at the test clock. The flow gate fails on any flop without a clock or an SI
        check in shift.
      - sign-off ``slack`` in ``shift``, ``make check-gate-bad``
    * - C23

@@ -10,15 +10,18 @@ core runs on ``clk`` at 800 MHz, the ring on ``clk_ring`` at 100 MHz. The
 behaviour at the ports is specified in *Houilles-PEA interface*, and the
 design in *Houilles-PEA specification*.
 
-Both levels give SIGNOFF PASS in the release build, ``make signoff`` of
-commit ``5476a60`` in a clean clone (top: setup +11.3 ps at SS, hold +5.0 ps
-at FF, port skew 41.3 ps, IR drop 1.19% VDD and 1.00% VSS at full load,
-223.12 mW), with ``signoff run --release`` passing at both levels on that
-build; release 1.0 is tagged ``v1.0``. ``make signoff`` of commit
-``184cae2`` (release 1.1, tagged ``v1.1``) gave the same layouts and
-figures byte for byte, with the hand-off views written as below and their
-check passing; the hand-off figures come from that build. The measured figures in these notes come from the
-release build unless a sentence names another run. Budgets, loads and the
+The sign-off figures in these notes come from the fixes build of release
+1.1's three faults, ``make signoff`` in a clean clone with the layouts of
+commit ``10a9e70`` (top: setup +21.4 ps at SS, hold +6.5 ps at FF, port skew
+60.2 ps, IR drop 1.10% VDD and 1.05% VSS at full load, 223.34 mW). Release
+1.0 (``v1.0``, commit ``5476a60``) and release 1.1 (``v1.1``, commit
+``184cae2``) carry the faults that design review C21 to C23 describe; the
+hand-off figures of release 1.1 come from its own build. Other measured
+figures in these notes come from the release build of release 1.1 unless a
+sentence names another run. The tile's layout is the same in both builds;
+for the top, the fixes build's figures are in the README and in the run
+record *Faults of release 1.1: BIST stop, shift mode and bump lattice*.
+Budgets, loads and the
 memories' stated power are inputs of the design and do not change with the
 build.
 
@@ -362,9 +365,11 @@ path outside needs before the next edge. Every minimum budget is 0: an input
 must hold until the edge, and the receiver of an output is taken to need no
 hold time. The shift mode gives every port 550 ps in and 500 ps out
 on its clock at a 10 ns period, with ``test_mode`` held high. It leaves
-``scan_en`` free, with 550 ps on ``clk`` for the core's flops and on
-``clk_ring`` for the ring's, so that the clock gates pass the clock and every
-scan input, data input and scan enable pin is timed at the test clock.
+``scan_en`` free, so that the clock gates pass the clock and every scan
+input and data input is timed at the test clock. ``scan_en`` has 550 ps on
+``clk`` and on ``clk_ring`` for hold, and every path from its pin is bounded
+by the 10 ns test period (``set_max_delay -ignore_clock_latency``), since
+the tester times it to each domain's own clock.
 
 A budget counts from the top's register nearest the mean clock arrival,
 which the SDC names as its reference (``dma1_addr[3]$_DFF_P_/CLK`` for
@@ -530,8 +535,8 @@ shift, where it keeps every SRAM enable and DMA grant low. ``scan_en`` is
 held low in functional operation and high while shifting. The flow times it
 with 250 ps of the 1.25 ns cycle from outside, on ``clk`` and on
 ``clk_ring``, so a change at the pin reaches every flop, those in the tiles
-included, within one core cycle. Sign-off times it in shift mode with 550 ps
-of the 10 ns test cycle. The shift clock is ``clk`` at 10 ns (100 MHz), and
+included, within one core cycle. Sign-off bounds it by the 10 ns test
+period in shift mode. The shift clock is ``clk`` at 10 ns (100 MHz), and
 ``clk_ring`` stays at 10 ns.
 
 .. list-table:: Scan chains (``make pea_top-scan-sim`` on the final netlist of the release build)
@@ -623,7 +628,7 @@ times full-load power (2.4% at full load) is shared between the levels, since
 their drops add: the tile keeps 0.5% of the supply and the top 1.9% at full
 load. The chip's own drop from its bumps outward comes on top.
 
-.. list-table:: Static IR drop (release build, ``make signoff`` of commit ``5476a60``)
+.. list-table:: Static IR drop (fixes build, layouts of commit ``10a9e70``)
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -636,25 +641,25 @@ load. The chip's own drop from its bumps outward comes on top.
      - 0.25%
      - ``signoff run signoff/pea_tile.toml --record``
    * - top, full load, sign-off (share 1.9%)
-     - 1.19%
-     - 1.00%
+     - 1.10%
+     - 1.05%
      - ``signoff run signoff/pea_top.toml --record``
    * - tile, 1.25 x full load (share 0.625%)
      - 0.60%
      - 0.59%
      - ``make ir-maps``
    * - top, 1.25 x full load (share 2.375%)
-     - 1.48%
-     - 1.24%
+     - 1.56%
+     - 1.41%
      - same run
    * - sum of the levels, 1.25 x full load (limit 3%)
-     - 2.08%
-     - 1.83%
+     - 2.16%
+     - 2.00%
      - same run
 
-Sign-off puts the top's worst VDD drop at ``wire13427`` (317.52, 151.47 um),
-on the east edge beside ``g_pe[4]``'s memories, and its worst VSS drop at
-``g_pe[0].u_bank0.u_ram``. The maps are in *Houilles-PEA power*.
+Sign-off puts the top's worst VDD drop at ``hold12694`` (317.709, 140.13 um),
+on the east edge, and its worst VSS drop at ``sram_clock_buffer_18``. The
+maps are in *Houilles-PEA power*.
 
 Power at TT by workload, from gate-level activity of the bench's runs on the
 final netlists with extracted wires (``make power-ratios`` in the release
@@ -900,7 +905,10 @@ Estimates
 Open items
 ----------
 
-Nothing stands in ``signoff/pending`` for the release build. One weakness
+In the fixes build ``signoff/pending`` holds one row, ``handoff-timing``:
+the top's Liberty view misses the flat top by up to 10.4 ps against 8 ps at
+``scan_out[2]`` and ``scan_out[3]``, whose last driver is a
+``BUFx16f_ASAP7_75t_R`` with tables above the SDC's 5 fF load. One weakness
 stays listed in *Houilles-PEA design review*:
 
 * The flow's own tile views, on which the top was built, differ from the flat

@@ -172,15 +172,15 @@ for the top).
      - Power used
      - Drop VDD, VSS
      - Limit
-   * - ``make ir-maps`` in ``make signoff`` of commit ``5476a60``
+   * - ``make ir-maps`` in the fixes build (layouts of ``10a9e70``)
      - ``pea_tile``
      - 1.25 x the tile's own figure (10.80 mW for ``u_tile_0``)
      - 0.60%, 0.59%
      - 0.625% at 1.25 x
    * - same run
      - ``pea_top``
-     - 1.25 x (tiles at 10.76 to 10.80 mW each, SRAMs enabled, top)
-     - 1.48%, 1.24%
+     - 1.25 x (tiles at their own workload power, SRAMs enabled, top)
+     - 1.56%, 1.41%
      - 2.375% at 1.25 x
    * - sign-off ``ir``, same build
      - ``pea_tile``
@@ -189,27 +189,28 @@ for the top).
      - 0.5%
    * - sign-off ``ir``, same build
      - ``pea_top``
-     - 223.12 mW in the window, each tile at 10.81 mW
-     - 1.19%, 1.00%
+     - 223.34 mW in the window, each tile at 10.81 mW
+     - 1.10%, 1.05%
      - 1.9%
 
-The sums of the levels at 1.25 x full load are 2.08% for VDD and 1.83% for
-VSS, under the 3% limit (``make ir-maps``: ``VDD sum of pea_tile and pea_top
-at 1.25 x full load: 2.08% (limit 3.0%)``). The maps of the release build
-are ``doc/images/pea_tile_ir_vdd_release.png``,
-``pea_tile_ir_vss_release.png``, ``pea_top_ir_vdd_release.png`` and
-``pea_top_ir_vss_release.png``. The top's VDD peak is at its east edge
-beside ``g_pe[4]``'s memories; sign-off puts its worst VDD drop at
-``wire13427`` (317.52, 151.47 um) and its worst VSS drop at
-``g_pe[0].u_bank0.u_ram``.
+The top is fed from 49 bumps on one 50 um lattice, VDD and VSS alternating
+(*Houilles-PEA integration notes*, section "Supply and bumps"). The sums of
+the levels at 1.25 x full load are 2.16% for VDD and 2.00% for VSS, under
+the 3% limit (``make ir-maps``: ``VDD sum of pea_tile and pea_top at 1.25 x
+full load: 2.16% (limit 3.0%)``). The maps of the fixes build are
+``doc/images/pea_tile_ir_vdd_fixes.png``, ``pea_tile_ir_vss_fixes.png``,
+``pea_top_ir_vdd_fixes.png`` and ``pea_top_ir_vss_fixes.png``. Sign-off puts
+the top's worst VDD drop at ``hold12694`` (317.709, 140.13 um), on the east
+edge, and its worst VSS drop at ``sram_clock_buffer_18`` (145.098,
+165.24 um).
 
-.. image:: images/pea_top_ir_vdd_release.png
+.. image:: images/pea_top_ir_vdd_fixes.png
    :width: 360
-   :alt: pea_top VDD drop at 1.25 x full load, release build of commit 5476a60
+   :alt: pea_top VDD drop at 1.25 x full load, fixes build
 
-.. image:: images/pea_tile_ir_vdd_release.png
+.. image:: images/pea_tile_ir_vdd_fixes.png
    :width: 360
-   :alt: pea_tile VDD drop at 1.25 x full load, release build of commit 5476a60
+   :alt: pea_tile VDD drop at 1.25 x full load, fixes build
 
 The build of commit ``92a2d35`` summed 3.36% for VDD, over the limit, with
 the peak at a relay buffer on the die's east edge; the closure's later

@@ -539,19 +539,37 @@ this table.
      - 0
      - 5,878.7 / 103,279 die
      - 20,550 / 14,210 synthesized
+   * - release_1_1_faults (scratch: make signoff of ``74bf1dc``, 8 threads)
+     - both
+     - final, sign-off: tile PASS 26; top FAIL on port skew alone (66.9 ps, 16 registers behind ``u_dma0.u_pick_gate`` over 62.5 ps)
+     - +4.2 / +26.6
+     - 0
+     - +3.8 / +6.7
+     - 0
+     - 0
+     - --
+     - --
+   * - release_1_1_faults (fixes build: make signoff in a clean clone from ``c319fe6``, brought to ``10a9e70`` at the top's finish stage; top sign-off run again at ``65ffb72``)
+     - both
+     - final, sign-off: tile PASS 26, top PASS 28 (at ``65ffb72``); port skew 60.2 ps, IR 1.10% / 1.05%, ir-maps sums 2.16% / 2.00%; hand-off timing FAIL at ``scan_out[2]``, ``[3]`` (up to 10.4 ps)
+     - +4.2 / +21.4
+     - 0
+     - +3.8 / +6.5
+     - 0
+     - 0
+     - --
+     - 20,550 / 14,400 synthesized
 
 Present databases
 -----------------
 
 No database of this project is kept between sessions; each is rebuilt from
-the committed files. The last build of both levels is the release build,
-``make signoff`` of commit ``5476a60`` in a clean clone, run without a stop
-or a change (*Top closure, partial run*, section *Release build*):
-``pea_tile`` and ``pea_top`` give SIGNOFF PASS, with ``--release`` too, and
-release 1.0 is tagged ``v1.0`` on the records of that build. ``make
-signoff`` of commit ``184cae2`` in a clean clone gave the same final
-layouts byte for byte and every step passed, the hand-off timing check
-included; release 1.1 is tagged ``v1.1`` on its records. The tile
+the committed files. The last build of both levels is the fixes build of
+release 1.1's three faults, ``make signoff`` in a clean clone started at
+``c319fe6`` and brought to ``10a9e70`` at the top's finish stage (*Faults of
+release 1.1: BIST stop, shift mode and bump lattice*). Its tile is
+built from the same inputs as in releases 1.0 (``v1.0``) and 1.1 (``v1.1``),
+with the same sign-off figures. The tile
 outline is 64.8 x 90.72 um (1.40) and the top's die 318.762 x 324.000 um
 (*Tile outline at 1.4 to 1*).
 
@@ -561,12 +579,11 @@ Open items
 Open items stand in ``signoff/pending`` with their figures. The bench has no
 open item (``tb/pending`` is not used).
 
-None: ``signoff/pending`` is empty since release 1.1. The hand-off timing
-check, open at release 1.0 (885 port checks over 8 ps at SS and 39 at FF),
-passes in the release build of ``184cae2`` with views written from the flat
-levels and a minimum side for the outputs (*Hand-off views of the final
-databases*, section *Views written from the flat levels, with a minimum
-side*). The flow's own tile views stay as they are (design review C20).
+``handoff-timing``: in the fixes build the top's Liberty view misses the
+flat top by more than 8 ps at ``scan_out[2]`` and ``scan_out[3]`` (up to
+9.8 ps at SS and 10.4 ps at FF), whose last driver the flow's long-wire
+repair made a ``BUFx16f_ASAP7_75t_R`` with tables above the SDC's 5 fF
+load. The flow's own tile views stay as they are (design review C20).
 
 Weaknesses of the checks that are not pending rows are listed in
 *Houilles-PEA own checks*, section *Weaknesses*. What each run did not run

@@ -59,22 +59,29 @@ on the old SDC:
 Sign-off passed the tile's final layout on the old SDC as on the new one,
 since its check reads the same SDC.
 
-Shift mode now holds only ``test_mode`` and leaves ``scan_en`` free with a
-budget: in the tile with the north inputs (6 ns, 60% of the test cycle), in
-the top 550 ps on ``clk`` and, for the ring's flops, on ``clk_ring``. The
-combinations of one clock's budget with the other domain's flops keep the
-crossings' 1,250 ps bound. Two versions with an exception for them failed:
-setup false paths through ``scan_en``, as the flow has them, failed
-``constrained`` in ``signoff run --early`` on the synthesized top
-(``crossings/shift: clk_ring to clk: no bound on the paths to
-u_bcast.u_bc0_gate.u_icg/SE and 29 more``), and ``set_max_delay 10000``
-through the port matched no path at sign-off (``exceptions``: ``2 of 13
-exceptions match no path in any mode``). Without them the top's shift mode
-passes, and the worst ``scan_en`` setup at the ring's flops is 8,055 ps at
-SS (``u_ring.g_sync[6].u_sync.meta``).
-On the tile's final layout (build of ``74bf1dc``, scratch copy) ``signoff
-run --only sdc,constrained,exceptions,slack`` passes with the new SDC and
-times 16,576 endpoints against 13,491 before.
+Shift mode now holds only ``test_mode`` and leaves ``scan_en`` free. In
+the tile it has a budget with the north inputs (6 ns, 60% of the test
+cycle). In the top it has 550 ps on ``clk`` and on ``clk_ring``, and its
+combinations of one clock's budget with the other domain's flops would fall
+under the crossings' 1,250 ps bound counted from the mean arrival of the
+launching clock. The top's attempts:
+
+.. code-block:: text
+
+   setup false paths -from clock -through scan_en   signoff --early on the synthesized top: FAIL constrained,
+                                                    crossings/shift: clk_ring to clk: no bound on the paths to
+                                                    u_bcast.u_bc0_gate.u_icg/SE and 29 more
+   set_max_delay 10000 -from clock -through port    top sign-off: FAIL exceptions, 2 of 13 exceptions match no
+                                                    path in any mode (yet shift setup passed with them)
+   no exception                                     top sign-off: FAIL slack, setup/shift/SS -0.695 ns, scan_en to
+                                                    u_ring.g_sync[6].u_sync.meta/SE, 1088 of 12100 endpoints
+   set_max_delay 10000 -through the port's net      openroad stops with signal 11 (ExceptionThru::matches)
+   set_max_delay 10000 -from the scan_en pin        slack 36 of 36, exceptions 3 of 3, constrained 19 of 19
+     to each clock (kept)                           (note: scan_en timed by set_max_delay alone)
+
+So every path from the ``scan_en`` pin is bounded by one test period, and
+its hold by the 550 ps budgets. On the tile's final layout the new shift SDC
+times 16,576 endpoints against 13,491 with the old one.
 
 Bump lattice
 ------------
@@ -119,3 +126,62 @@ routing, and 1.7 um straps come within 0.08 um of the wide-metal spacing
 rule, so the mesh has nine 1.6 um straps of each supply per 50 um, 1.18 um
 apart, set a quarter pitch off the bump centres so that every bump covers
 three straps of each supply.
+Port skew after the finish stage
+--------------------------------
+
+A first build of the three fixes (``74bf1dc``, scratch, 8 threads) gave
+SIGNOFF FAIL at the top on port skew alone: 66.9 ps at SS against 62.5 ps,
+16 of 903 port registers over, all behind ``u_dma0.u_pick_gate``. The
+finish stage had swapped that gate to the fast flavor for its enable
+(-20.0 ps), which brought its registers 10.3 ps earlier and their data
+setup from +1.6 to -7.9 ps, so one balance buffer went ahead of its clock
+pin. That buffer is about 25 ps and took the registers' mean from +40.5 to
++66.7 ps after the mean. The rest of that sign-off passed: setup +26.6 ps
+(SS), hold +6.7 ps (FF), IR 1.10%, DRC and LVS clean.
+
+The finish stage now takes such buffers out again, and puts the gate back
+to its own flavor, where they bring the gate's latest register more than
+57.5 ps after the mean and more than 5 ps later than before the swap. In
+the fixes build it did so for ``u_dma0.u_pick_gate`` (its latest register
+would have stood at +67.6 ps), and the timing ECO took its enable.
+
+.. code-block:: text
+
+                              build of 74bf1dc            fixes build (10a9e70)
+   finish stage, flow         WNS -53.6 ps, hold +6.7 ps   WNS -20.2 ps, hold +6.5 ps
+   timing ECO, flow           --                           WNS 0.0 ps, hold +6.5 ps
+   sign-off setup (SS)        +26.6 ps                     +21.4 ps
+   sign-off hold (FF)         +6.7 ps                      +6.5 ps
+   port skew (SS)             66.9 ps, 16 over             60.2 ps, 0 over
+
+The fixes build
+---------------
+
+``make signoff`` in a clean clone, 8 threads a run, started at 05:54 on
+2026-12-25 at ``c319fe6``. It built the tile (from the inputs of releases
+1.0 and 1.1, with their sign-off figures; its final DEF is byte for byte that
+of the scratch build of ``74bf1dc``) with its sign-off and checks, and the top through
+detailed routing. It was stopped in the top's finish stage, brought to
+``10a9e70`` and run again from there; the commits in between change no input
+of the stages that it kept. That run ended ``make signoff: a step failed``,
+on the top's sign-off (``exceptions``, the shift SDC above) and on the
+hand-off timing check. The top's sign-off was then run again on the same
+layout at ``65ffb72``, which changes only the top's shift SDC.
+
+.. code-block:: text
+
+   SIGNOFF PASS pea_tile: 26 passed            setup +4.2 ps (SS), hold +3.8 ps (FF); shift +2,192 / +10.3 / +3.8 ps
+   SIGNOFF PASS pea_top: 28 passed            (run again at 65ffb72 on the same layout)
+   top: setup +21.4 ps (SS, functional), hold +6.5 ps (FF), port skew 60.2 ps, power 223.34 mW
+   top IR (sign-off, full load, 49 bumps at 50 um): VDD 1.10% (7.72 mV), VSS 1.05% (7.33 mV), limit 1.9%
+   make ir-maps (1.25 x full load): tile 0.60% / 0.59%, top 1.56% / 1.41%, sums 2.16% / 2.00% (limit 3%)
+   flow gate in shift on both final layouts: passed (0 and 32 macros)
+   flat timing, SS and FF, func and shift: PASS in all four runs, each planted fault fails
+   scan shift, BIST through the ring, four-state reset, SLVT share, power ratios: PASS
+   hand-off timing: FAIL, scan_out[2] and scan_out[3], up to 9.8 ps at SS and 10.4 ps at FF (tolerance 8 ps)
+
+The hand-off miss is on the two outputs whose last driver the flow's long-wire
+repair made a ``BUFx16f_ASAP7_75t_R``: its tables start at 11.52 fF, so the
+view's arcs do too, and the SDC's 5 fF load is extrapolated below them. It
+stands in ``signoff/pending``. We did not run ``signoff run --release`` on
+this build.
