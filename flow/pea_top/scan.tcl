@@ -182,6 +182,10 @@ proc stitch {order start_net end_iterm} {
 }
 
 # PORT BUFFERS
+# Each scan output keeps its own buffer beside its pin as the port's only driver, so that the long wire from the
+# chain's last flop is repaired ahead of that buffer. The level's timing view gives an output the load index of its
+# last driver: a wide repair buffer there (BUFx16f, whose tables start at 11.52 fF) left the 5 fF port load
+# extrapolated, and the view missed the flat top by over 8 ps at scan_out[2] and scan_out[3].
 set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
@@ -230,6 +234,25 @@ proc unbuffer {net end_iterm} {
   }
 }
 
+# Stops the stage unless every scan output port is driven by its own port buffer (outputN from buffer_ports, or
+# PORT_buffer made here) and by nothing else.
+proc check_scan_output_drivers {chains} {
+  global block
+  set ports [list scan_ring_out]
+  for {set chain 0} {$chain < $chains} {incr chain} { lappend ports "scan_out\[$chain\]" }
+  set wrong {}
+  foreach port $ports {
+    set drivers [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}
+    }]
+    if {[llength $drivers] != 1 || ![regexp {^(output[0-9]+|.*_buffer)$} [lindex $drivers 0]]} {
+      lappend wrong "$port ([join $drivers ,])"
+    }
+  }
+  if {[llength $wrong]} { error "scan outputs not driven by their own port buffer: [join $wrong {, }]" }
+  utl::info FLW 94 "[llength $ports] scan outputs driven by their own port buffers"
+}
+
 # TILE CHAINS
 # The RTL strings each chain through the tiles in index order, and their scan pins are macro inputs that
 # equivalence compares, so the chains between the tiles keep the RTL's nets. The top's flops follow tile 7.
@@ -262,7 +285,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [order_units [lindex $regions $chain 2] [centre [$buffer getBBox]]] order wire first_point
   set wire [expr {$wire + [distance $first_point [centre [$tile_output getBBox]]]}]
   set crossings [stitch $order [$tile_output getNet] [$buffer findITerm A]]
-  place_near $buffer [centre [[lindex $order end] getBBox]]
+  place_near $buffer [port_centre "scan_out\[$chain\]"]
 
   set names {}
   for {set pe 0} {$pe < $tiles} {incr pe} {
@@ -286,7 +309,7 @@ set buffer [output_buffer scan_ring_out]
 lassign [order_units [units_of clk_ring] [port_centre scan_ring_out]] order wire first_point
 set wire [expr {$wire + [distance $first_point [port_centre scan_ring_in]]}]
 set crossings [stitch $order $ring_input [$buffer findITerm A]]
-place_near $buffer [centre [[lindex $order end] getBBox]]
+place_near $buffer [port_centre scan_ring_out]
 dict set chains $scan_chains [list scan_ring_in scan_ring_out [lmap inst $order { $inst getName }] $crossings $wire]
 
 set stitched [expr {[tcl::mathop::+ {*}[lmap {chain entry} $chains { llength [lindex $entry 2] }]] \
@@ -321,6 +344,7 @@ repair_electrical 6_scan
 global_connect
 detailed_placement
 check_placement -verbose
+check_scan_output_drivers $scan_chains
 estimate_parasitics -placement
 
 report_stage 6_scan
