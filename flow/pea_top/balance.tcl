@@ -486,8 +486,30 @@ proc unbuffer {name} {
   return [expr {[llength [get_cells -quiet $name]] == 0}]
 }
 
-# The nearest of the tree builder's delay buffers ahead of a pin, where it drives nothing else, else "".
+# The distance in um from the driver ahead of a one-load buffer to that load: the wire that taking it out leaves.
+proc unbuffered_reach {inst} {
+  set block [ord::get_db_block]
+  set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+  set load [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  set points {}
+  foreach cell [list $driver $load] {
+    set box [[$block findInst [get_full_name $cell]] getBBox]
+    lappend points [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lassign $points x0 y0 x1 y1
+  return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / [$block getDbUnitsPerMicron]}]
+}
+
+# The nearest of the tree builder's delay buffers ahead of a pin, where it drives nothing else and taking it out
+# leaves at most balance_unbuffer_reach of wire, else "". The builder also strings its delay buffers along long
+# wires: in a build of c94336e the routed balance took out three in turn ahead of clkbuf_leaf_0_clk, which left
+# 135 um of unbuffered wire there and brought the flag column's gated registers from +47.6 to +223.8 ps after the
+# mean at SS, and the hold repair then stopped (RSZ-3009).
+set ::balance_unbuffer_reach 20   ;# um
 proc tree_delay_buffer {pin} {
+  global balance_unbuffer_reach
   set pin [get_pins $pin]
   while {1} {
     set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -496,7 +518,8 @@ proc tree_delay_buffer {pin} {
     if {[string match ICG* [get_property $inst ref_name]]} { return "" }
     if {[string match delaybuf_* [get_full_name $inst]]} {
       set loads [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"]
-      return [expr {[llength $loads] == 1 ? [get_full_name $inst] : ""}]
+      if {[llength $loads] != 1} { return "" }
+      if {[unbuffered_reach $inst] <= $balance_unbuffer_reach} { return [get_full_name $inst] }
     }
     set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
   }
