@@ -99,6 +99,14 @@ Each of these fails on a bad input, which its ``-bad`` target plants.
   the shift gate on each level's final layout
   (``LEVEL-check-gate-final``), where the chains are stitched.
 
+The top's scan stage (``flow/pea_top/scan.tcl``) also stops unless every
+scan output is driven by its own port buffer alone (FLW-0094), since a
+timing view gives an output its last driver's load index. It has no
+``-bad`` target: run by hand on the scan-stage database of commit
+``10a9e70`` it failed, naming ``scan_out[2]`` to ``scan_out[7]`` and their
+wire buffers, and it passes in the fixes build (run record *Faults of
+release 1.1: BIST stop, shift mode and bump lattice*).
+
 Weaknesses
 ----------
 

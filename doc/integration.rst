@@ -12,8 +12,8 @@ design in *Houilles-PEA specification*.
 
 The sign-off figures in these notes come from the fixes build of release
 1.1's three faults, ``make signoff`` in a clean clone with the layouts of
-commit ``10a9e70`` (top: setup +21.4 ps at SS, hold +6.5 ps at FF, port skew
-60.2 ps, IR drop 1.10% VDD and 1.05% VSS at full load, 223.34 mW). Release
+commit ``74b128f`` (top: setup +13.6 ps at SS, hold +5.0 ps at FF, port skew
+45.7 ps, IR drop 1.09% VDD and 1.02% VSS at full load, 223.32 mW). Release
 1.0 (``v1.0``, commit ``5476a60``) and release 1.1 (``v1.1``, commit
 ``184cae2``) carry the faults that design review C21 to C23 describe; the
 hand-off figures of release 1.1 come from its own build. Other measured
@@ -628,7 +628,7 @@ times full-load power (2.4% at full load) is shared between the levels, since
 their drops add: the tile keeps 0.5% of the supply and the top 1.9% at full
 load. The chip's own drop from its bumps outward comes on top.
 
-.. list-table:: Static IR drop (fixes build, layouts of commit ``10a9e70``)
+.. list-table:: Static IR drop (fixes build, layouts of commit ``74b128f``)
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -641,20 +641,20 @@ load. The chip's own drop from its bumps outward comes on top.
      - 0.25%
      - ``signoff run signoff/pea_tile.toml --record``
    * - top, full load, sign-off (share 1.9%)
-     - 1.10%
-     - 1.05%
+     - 1.09%
+     - 1.02%
      - ``signoff run signoff/pea_top.toml --record``
    * - tile, 1.25 x full load (share 0.625%)
      - 0.60%
      - 0.59%
      - ``make ir-maps``
    * - top, 1.25 x full load (share 2.375%)
-     - 1.56%
-     - 1.41%
+     - 1.54%
+     - 1.39%
      - same run
    * - sum of the levels, 1.25 x full load (limit 3%)
-     - 2.16%
-     - 2.00%
+     - 2.14%
+     - 1.98%
      - same run
 
 Sign-off puts the top's worst VDD drop at ``hold12694`` (317.709, 140.13 um),
@@ -782,8 +782,10 @@ every port. Without derates, the view must give the flat top's slack within
 keeps for the difference between its own estimates and extraction, so the
 view's error at a port stays below what the flow allows for its own.
 
-In the release build (``make handoff-check`` in ``make signoff`` of commit
-``184cae2``) the check passes at SS and at FF. The worst differences by
+In the fixes build the check passes at SS and at FF, with the largest
+difference without derates 5.4 ps at SS (``rst_n``, hold) and 2.5 ps at FF.
+In the release build of release 1.1 (``make handoff-check`` in ``make
+signoff`` of commit ``184cae2``) it passed too. The worst differences by
 interface, view less flat top, without derates:
 
 .. list-table:: View against flat top, without derates (ps, release build)
@@ -905,11 +907,8 @@ Estimates
 Open items
 ----------
 
-In the fixes build ``signoff/pending`` holds one row, ``handoff-timing``:
-the top's Liberty view misses the flat top by up to 10.4 ps against 8 ps at
-``scan_out[2]`` and ``scan_out[3]``, whose last driver is a
-``BUFx16f_ASAP7_75t_R`` with tables above the SDC's 5 fF load. One weakness
-stays listed in *Houilles-PEA design review*:
+In the fixes build ``signoff/pending`` is empty. One weakness stays listed
+in *Houilles-PEA design review*:
 
 * The flow's own tile views, on which the top was built, differ from the flat
   tiles on the link and scan ports (design review C20). The hand-off views

@@ -549,7 +549,7 @@ this table.
      - 0
      - --
      - --
-   * - release_1_1_faults (fixes build: make signoff in a clean clone from ``c319fe6``, brought to ``10a9e70`` at the top's finish stage; top sign-off run again at ``65ffb72``)
+   * - release_1_1_faults (first fixes build: make signoff in a clean clone from ``c319fe6``, brought to ``10a9e70`` at the top's finish stage; top sign-off run again at ``65ffb72``)
      - both
      - final, sign-off: tile PASS 26, top PASS 28 (at ``65ffb72``); port skew 60.2 ps, IR 1.10% / 1.05%, ir-maps sums 2.16% / 2.00%; hand-off timing FAIL at ``scan_out[2]``, ``[3]`` (up to 10.4 ps)
      - +4.2 / +21.4
@@ -559,6 +559,26 @@ this table.
      - 0
      - --
      - 20,550 / 14,400 synthesized
+   * - release_1_1_faults (scratch: top of ``c94336e`` from its scan stage, on a copy of the first fixes build)
+     - top
+     - global route: the balance took out 11 tree delay buffers, leaving 135 um of clock wire unbuffered; port skew 223.8 ps; hold repair stopped (RSZ-3009)
+     - -83.4 before repair
+     - -3,631.1
+     - -187.0
+     - 0
+     - --
+     - --
+     - --
+   * - release_1_1_faults (fixes build: make signoff in a clean clone from ``c94336e``, brought to ``74b128f`` in the top's global placement)
+     - both
+     - final, sign-off: tile PASS 26, top PASS 28; port skew 45.7 ps, IR 1.09% / 1.02%, ir-maps sums 2.14% / 1.98%; hand-off timing PASS (5.4 ps SS, 2.5 ps FF); every own check passes; ``--release`` PASS 27 and 29
+     - +4.2 / +13.6
+     - 0
+     - +3.8 / +5.0
+     - 0
+     - 0
+     - 5,878.7 / 103,279 die
+     - 20,550 / 14,400 synthesized
 
 Present databases
 -----------------
@@ -566,8 +586,8 @@ Present databases
 No database of this project is kept between sessions; each is rebuilt from
 the committed files. The last build of both levels is the fixes build of
 release 1.1's three faults, ``make signoff`` in a clean clone started at
-``c319fe6`` and brought to ``10a9e70`` at the top's finish stage (*Faults of
-release 1.1: BIST stop, shift mode and bump lattice*). Its tile is
+``c94336e`` and brought to ``74b128f`` in the top's global placement
+(*Faults of release 1.1: BIST stop, shift mode and bump lattice*). Its tile is
 built from the same inputs as in releases 1.0 (``v1.0``) and 1.1 (``v1.1``),
 with the same sign-off figures. The tile
 outline is 64.8 x 90.72 um (1.40) and the top's die 318.762 x 324.000 um
@@ -579,11 +599,9 @@ Open items
 Open items stand in ``signoff/pending`` with their figures. The bench has no
 open item (``tb/pending`` is not used).
 
-``handoff-timing``: in the fixes build the top's Liberty view misses the
-flat top by more than 8 ps at ``scan_out[2]`` and ``scan_out[3]`` (up to
-9.8 ps at SS and 10.4 ps at FF), whose last driver the flow's long-wire
-repair made a ``BUFx16f_ASAP7_75t_R`` with tables above the SDC's 5 fF
-load. The flow's own tile views stay as they are (design review C20).
+No row stands in ``signoff/pending``: the fixes build passes every check of
+the sign-off command and every own check. The flow's own tile views stay as
+they are (design review C20).
 
 Weaknesses of the checks that are not pending rows are listed in
 *Houilles-PEA own checks*, section *Weaknesses*. What each run did not run

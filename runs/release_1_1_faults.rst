@@ -2,8 +2,11 @@ Faults of release 1.1: BIST stop, shift mode and bump lattice
 =============================================================
 
 Release 1.1 had three faults that change the RTL, the constraints and the
-flow. We mended all three in one set of commits and laid both levels out
-once more with ``make signoff``.
+flow. All three were mended in one set of commits, and both levels were laid
+out once more with ``make signoff``. The first such build left the
+hand-off timing check failing at two scan outputs, and a scratch build of
+its mend showed a fault in the routed clock balance; both are recorded
+below, before the fixes build whose figures the README gives.
 
 BIST run stopped by a core reset
 --------------------------------
@@ -126,6 +129,7 @@ routing, and 1.7 um straps come within 0.08 um of the wide-metal spacing
 rule, so the mesh has nine 1.6 um straps of each supply per 50 um, 1.18 um
 apart, set a quarter pitch off the bump centres so that every bump covers
 three straps of each supply.
+
 Port skew after the finish stage
 --------------------------------
 
@@ -154,8 +158,8 @@ would have stood at +67.6 ps), and the timing ECO took its enable.
    sign-off hold (FF)         +6.7 ps                      +6.5 ps
    port skew (SS)             66.9 ps, 16 over             60.2 ps, 0 over
 
-The fixes build
----------------
+The first fixes build
+---------------------
 
 ``make signoff`` in a clean clone, 8 threads a run, started at 05:54 on
 2026-12-25 at ``c319fe6``. It built the tile (from the inputs of releases
@@ -180,8 +184,89 @@ layout at ``65ffb72``, which changes only the top's shift SDC.
    scan shift, BIST through the ring, four-state reset, SLVT share, power ratios: PASS
    hand-off timing: FAIL, scan_out[2] and scan_out[3], up to 9.8 ps at SS and 10.4 ps at FF (tolerance 8 ps)
 
-The hand-off miss is on the two outputs whose last driver the flow's long-wire
-repair made a ``BUFx16f_ASAP7_75t_R``: its tables start at 11.52 fF, so the
-view's arcs do too, and the SDC's 5 fF load is extrapolated below them. It
-stands in ``signoff/pending``. We did not run ``signoff run --release`` on
-this build.
+``signoff run --release`` was not run on this build.
+
+Hand-off timing at the scan outputs
+-----------------------------------
+
+The top's view missed the flat top at ``scan_out[2]`` and ``scan_out[3]``.
+The scan stage had placed each scan output's buffer at the chain's last
+flop, up to 109 um from its pin, so the repair in the same stage buffered the
+wire behind it and a wide wire buffer became the port's last driver: a
+``BUFx16f_ASAP7_75t_R`` at ``scan_out[2]`` and ``[3]`` and ``[5]``, a
+``BUFx12f_ASAP7_75t_R`` at ``[4]``, ``[6]`` and ``[7]``. A timing view gives
+an output its last driver's load index, and the BUFx16f's tables start at
+11.52 fF, so the SDC's 5 fF load lay below them and was extrapolated.
+
+Since ``c94336e`` each scan output's buffer stays beside its pin, so the
+long wire lies ahead of it, and the scan stage stops unless every scan
+output is driven by its own port buffer alone (FLW-0094). The check, run on
+the first fixes build's databases:
+
+.. code-block:: text
+
+   6_scan of 10a9e70   FAIL scan outputs not driven by their own port buffer: scan_out[2] (wire12140),
+                       scan_out[3] (wire12213), scan_out[4] (wire12137), scan_out[5] (wire12135),
+                       scan_out[6] (wire12132), scan_out[7] (wire12129)
+   6_scan of 74b128f   FLW-0094 9 scan outputs driven by their own port buffers (fixes build)
+
+The tile's own scan outputs are each driven by their ``BUFx2`` port buffer
+in its final netlist, and its hand-off figures did not move, so the tile's
+scan stage was left as it is.
+
+Clock balance at global route
+-----------------------------
+
+A scratch build of ``c94336e`` (a copy of the first fixes build, rebuilt
+from the top's scan stage on, 8 threads) stopped in the top's global-route
+stage: the hold repair ended with ``RSZ-3009`` (``insert_buffer failed on
+drvr_pin 'place6257/Y'``) after 330 iterations, still at -137.7 ps. The routed clock
+balance had judged the ungated tree late and taken out, one a pass, the
+nearest tree delay buffer ahead of ``clkbuf_leaf_0_clk``, eleven in all.
+Three of them (``delaybuf_63_clk`` to ``delaybuf_65_clk``) stood 44 to
+101 um apart along the wire to the flag column's clock gate, so each
+removal made that wire longer and its registers later. After the balance,
+the registers of ``u_flagcol.u_flag_gate`` stood 223.8 ps after the mean at
+SS (47.6 ps after it before the balance), port skew read 223.8 ps, and 378 endpoints missed
+hold, the worst ``flag_data[6]`` at -187.0 ps.
+
+Since ``74b128f`` a tree delay buffer is taken out only where the wire from
+its driver to its load stays within 20 um. On that build's tree stage the
+three read 44.5, 101.1 and 99.5 um, and the 3.6 um chain behind them sits
+behind a buffer with two loads, so none is taken there. In the fixes build
+the balance at global route took out 2 buffers and added 4, and left port
+skew at 49.0 ps at SS; 76 hold endpoints were repaired, none left.
+
+The fixes build
+---------------
+
+``make signoff`` in a clean clone, 8 threads a run, ``SIGNOFF_JOBS`` 4,
+started at 10:48 on 2026-12-25 at ``c94336e``. It built the tile, which
+has the inputs of releases 1.0 and 1.1 and their figures, and the top
+through its power grid, and was stopped in the top's global placement once
+the scratch build above had shown the balance fault. It was brought to
+``74b128f``, which changes only the clock balance script, an input of the
+top's tree stage and later, and ``make signoff`` was run again from 11:48:
+164 minutes, ending ``make signoff: every step passed``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pea_tile: 26 passed            setup +4.2 ps (SS), hold +3.8 ps (FF); shift +2,192 / +10.3 / +3.8 ps
+   SIGNOFF PASS pea_top: 28 passed
+   top: setup +13.6 ps (SS, functional), hold +5.0 ps (FF), port skew 45.7 ps, power 223.32 mW; shift setup +996.4 ps
+   top IR (sign-off, full load, 49 bumps at 50 um): VDD 1.09% (7.62 mV), VSS 1.02% (7.16 mV), limit 1.9%
+   make ir-maps (1.25 x full load): tile 0.60% / 0.59%, top 1.54% / 1.39%, sums 2.14% / 1.98% (limit 3%)
+   flow gate in shift on both final layouts: passed (0 and 32 macros)
+   flat timing, SS and FF, func and shift: PASS in all four runs, each planted fault fails
+   scan shift, BIST through the ring, four-state reset: PASS; SLVT share 11.3% / 8.4%
+   power ratios: idle 5.7% / 7.8%, partial 29.8% / 31.7%
+   hand-off: LEF PASS at both levels; timing PASS, largest difference 5.4 ps at SS (rst_n) and 2.5 ps at FF
+     (dma1_req_wdata[30]), scan_out within 0.2 ps
+
+``signoff run --release`` at each level on this build, each with its own
+``--out``:
+
+.. code-block:: text
+
+   SIGNOFF PASS pea_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pea_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
