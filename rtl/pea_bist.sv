@@ -4,7 +4,7 @@ module pea_bist (
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              ring_request,      // clk_ring level
-  input  logic              ring_release,      // clk_ring level
+  input  logic              ring_clear,        // clk_ring level
 
   // DRAIN
   input  logic              quiet,
@@ -24,7 +24,7 @@ module pea_bist (
   output logic              ack,
   output logic              busy,
   output logic              done,
-  output logic              stop,
+  output logic              stopped,
   output logic [23:0]       fail               // 3p bank 0, 3p + 1 bank 1, 3p + 2 line
 );
 
@@ -41,7 +41,7 @@ module pea_bist (
   localparam logic [2:0] FINAL_ELEMENT = 3'd5;
 
   logic       request;
-  logic       release_seen;
+  logic       clear_seen;
   logic       start;
   state_t     state;
   logic [2:0] element;
@@ -74,19 +74,21 @@ module pea_bist (
 
   // STOPPED RUN
   // A core reset can end a run within one clk cycle, which the ring's
-  // synchronizers may never sample, so the stop is held until the ring sends it
-  // back. rst_n leaves it alone; a ring reset releases it.
-  sync_2ff u_release_sync (
+  // synchronizers may never sample, so stopped is a level that rst_n leaves
+  // alone. It stands until the next start, so a run stopped soon after an
+  // earlier one is never merged with it. A ring reset clears it through
+  // ring_clear, which takes priority over a stop.
+  sync_2ff u_clear_sync (
     .clk   (clk),
-    .d     (ring_release),
-    .q     (release_seen)
+    .d     (ring_clear),
+    .q     (clear_seen)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n & busy) begin
-      stop <= 1'b1;
-    end else if (release_seen) begin
-      stop <= 1'b0;
+    if (clear_seen | start) begin
+      stopped <= 1'b0;
+    end else if (!rst_n & busy) begin
+      stopped <= 1'b1;
     end
   end
 

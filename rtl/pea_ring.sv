@@ -12,13 +12,13 @@ module pea_ring (
   input  logic        bist_ack,
   input  logic        bist_busy,
   input  logic        bist_done,
-  input  logic        bist_stop,
+  input  logic        bist_stopped,
   input  logic [7:0]  conflict,
   input  logic [23:0] fail,
 
   // CONTROL BITS
   output logic        bist_request,
-  output logic        bist_release,
+  output logic        bist_clear,
   output logic        conflict_clear
 );
 
@@ -30,8 +30,8 @@ module pea_ring (
   logic                   ack_seen;
   logic                   busy_seen;
   logic                   done_seen;
-  logic                   busy_last;
-  logic                   stop_seen;
+  logic                   stopped_seen;
+  logic                   clear_last;
   logic                   aborted;
   logic [39:0]            chain;
 
@@ -53,32 +53,22 @@ module pea_ring (
   assign done_seen = status[2];
 
   // ABORTED RUN
-  // The core holds a stopped run's flag until bist_release returns it. The
-  // release is high through a ring reset too, so the core drops a stop that
-  // the reset has cleared, and a flag left high across the reset sets nothing.
-  sync_2ff u_stop_sync (
+  // The core's stopped flag is a level like the other status bits. A ring
+  // reset clears it in the core through bist_clear, and aborted stays low
+  // for the two edges after the reset, until the synchronizer holds a value
+  // that the core sampled after the clear.
+  sync_2ff u_stopped_sync (
     .clk   (clk_ring),
-    .d     (bist_stop),
-    .q     (stop_seen)
+    .d     (bist_stopped),
+    .q     (stopped_seen)
   );
 
   always_ff @(posedge clk_ring) begin
-    bist_release <= ~ring_rst_n | stop_seen;
+    bist_clear <= ~ring_rst_n;
+    clear_last <= bist_clear;
   end
 
-  always_ff @(posedge clk_ring) begin
-    if (!ring_rst_n) begin
-      busy_last <= 1'b0;
-      aborted   <= 1'b0;
-    end else begin
-      busy_last <= busy_seen;
-      if (stop_seen & ~bist_release) begin
-        aborted <= 1'b1;
-      end else if (busy_seen & ~busy_last) begin
-        aborted <= 1'b0;
-      end
-    end
-  end
+  assign aborted = stopped_seen & ~bist_clear & ~clear_last;
 
   // SHIFT REGISTER
   always_ff @(posedge clk_ring) begin

@@ -583,8 +583,8 @@ module pea_top (
   logic        bist_ack;
   logic        bist_busy;
   logic        bist_done;
-  logic        bist_stop;
-  logic        bist_release;
+  logic        bist_stopped;
+  logic        bist_clear;
   logic [23:0] bist_fail;
 
   pea_bist u_bist (
@@ -592,7 +592,7 @@ module pea_top (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .ring_request (bist_request),
-    .ring_release (bist_release),
+    .ring_clear   (bist_clear),
     .quiet        (quiet),
     .dma_idle     (dma0_idle & dma1_idle),
     .hold         (bist_hold),
@@ -606,7 +606,7 @@ module pea_top (
     .ack          (bist_ack),
     .busy         (bist_busy),
     .done         (bist_done),
-    .stop         (bist_stop),
+    .stopped      (bist_stopped),
     .fail         (bist_fail)
   );
 
@@ -712,11 +712,11 @@ module pea_top (
     .bist_ack       (bist_ack),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
-    .bist_stop      (bist_stop),
+    .bist_stopped   (bist_stopped),
     .conflict       (conflict),
     .fail           (bist_fail),
     .bist_request   (bist_request),
-    .bist_release   (bist_release),
+    .bist_clear     (bist_clear),
     .conflict_clear (conflict_clear)
   );
 

@@ -66,11 +66,11 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # CLOCK CROSSINGS
-# Status bits and the BIST stop flag from clk to clk_ring, and the ring's requests and stop release back, each
+# Status bits and the BIST stopped flag from clk to clk_ring, and the ring's requests and clear back, each
 # enter a two-flop synchronizer (sync_2ff) of the receiving clock.
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_ack", "bist_busy", "bist_done", "bist_stop", "bist_request", "bist_release", "conflict_clear",
+from = ["bist_ack", "bist_busy", "bist_done", "bist_stopped", "bist_request", "bist_clear", "conflict_clear",
   "u_ring.g_sync[*].u_sync.d"]
 reason = "every signal between clk and clk_ring passes a sync_2ff of the receiving clock"
 

@@ -268,6 +268,7 @@ package pea_model_pkg;
     longint       s_min;
     longint       s_max;
     longint       s_edge;
+    longint       drain_start;      // start edge of a request that reaches the core before r + 2, else -1
     longint       f_edge;
     longint       last_access;
     int           bist_runs;
@@ -332,6 +333,7 @@ package pea_model_pkg;
       s_min = 0;
       s_max = 0;
       s_edge = 0;
+      drain_start = -1;
       f_edge = 0;
       t0 = 0.0;
       lv_active = 0;
@@ -1241,6 +1243,19 @@ package pea_model_pkg;
     endfunction
 
     // BIST
+    function void bist_start(longint s);
+      s_edge = s;
+      drain_start = -1;
+      bist = B_RUN;
+      set_status(1, 1'b1, edge_time(s_edge + BIST_SLACK));
+      set_status(2, 1'b0, inf_time);
+      for (int i = 12; i < 36; i++)
+        set_status(i, 1'b0, inf_time);
+      ab_val = 0;
+      ab_stable = edge_time(s_edge + BIST_SLACK) + 3.0 * ring_period;
+      note($sformatf("BIST started at edge %0d", s_edge));
+    endfunction
+
     function void bist_abort(longint e);
       bist = B_IDLE;
       bist_stop(e);
@@ -1259,13 +1274,13 @@ package pea_model_pkg;
       note("BIST aborted by core reset");
     endfunction
 
-    // The stop reaches aborted within four ring cycles of edge e. A ring reset releases the stop, so
-    // near one aborted may read either way.
+    // The stop reaches aborted within three ring cycles of edge e. A ring reset clears it, so near one
+    // aborted may read either way.
     function void bist_stop(longint e);
       bist_aborts++;
       stop_time = edge_time(e);
       ab_val = 1;
-      ab_stable = stop_time + 4.0 * ring_period;
+      ab_stable = stop_time + 3.0 * ring_period;
       if (stop_time <= ring_reset_end + 3.0 * clk_period)
         ab_stable = inf_time;
     endfunction
@@ -1331,7 +1346,7 @@ package pea_model_pkg;
           for (int k = 0; k < 2; k++)
             if (out.req_ready[k] !== 1'b0)
               fail($sformatf("dma%0d_req_ready high during the reset pipeline", k));
-        end else if (rst_cnt == 4 && prev_rst_cnt == 3) begin
+        end else if (rst_cnt == 4 && prev_rst_cnt == 3 && bist != B_RUN) begin
           if (out.flag_ready !== 1'b1)
             fail("flag_ready low in cycle r+4");
           for (int k = 0; k < 2; k++)
@@ -1347,18 +1362,10 @@ package pea_model_pkg;
               if (out.flag_ready === 1'b0) begin
                 if (cyc - 1 < s_min)
                   fail($sformatf("BIST start at edge %0d is earlier than the synchronizer allows (%0d)", cyc - 1, s_min));
-                s_edge = cyc - 1;
-                bist = B_RUN;
                 for (int k = 0; k < 2; k++)
                   if (out.req_ready[k] !== 1'b0)
                     fail($sformatf("dma%0d_req_ready high in cycle s+1 of BIST", k));
-                set_status(1, 1'b1, edge_time(s_edge + BIST_SLACK));
-                set_status(2, 1'b0, inf_time);
-                for (int i = 12; i < 36; i++)
-                  set_status(i, 1'b0, inf_time);
-                ab_val = 0;
-                ab_stable = edge_time(s_edge + BIST_SLACK) + 3.0 * ring_period;
-                note($sformatf("BIST started at edge %0d", s_edge));
+                bist_start(cyc - 1);
               end else if (cyc - 1 >= s_max) begin
                 fail($sformatf("BIST did not start by edge %0d", s_max));
                 bist = B_IDLE;
@@ -1643,10 +1650,13 @@ package pea_model_pkg;
       if (req_event && req_time < now_edge) begin
         req_event = 0;
         set_status(0, req_new, req_time + 6.0 * clk_period);
-        if (req_new === 1'b1 && in.rst_n && rst_cnt >= 4 && bist == B_IDLE) begin
+        if (req_new === 1'b1 && in.rst_n && bist == B_IDLE) begin
           bist = B_PENDING;
           s_min = cyc + START_MIN;
           s_max = cyc + START_MAX;
+          // A start before r + 4 keeps flag_ready low, so no port shows it. The bench keeps ring edges
+          // apart from clk edges, so the synchronizer takes two edges and the start is at this edge + 2.
+          drain_start = (rst_cnt <= 1) ? cyc + 2 : -1;
           note($sformatf("BIST request seen, start window %0d to %0d", s_min, s_max));
         end
       end
@@ -1657,6 +1667,9 @@ package pea_model_pkg;
           for (int p = 0; p < NPE; p++)
             set_status(4 + p, 1'b0, clr_time + 6.0 * clk_period);
       end
+
+      if (bist == B_PENDING && cyc == drain_start && in.rst_n === 1'b1)
+        bist_start(cyc);
 
       if (in.rst_n !== 1'b1) begin
         // responses taken in the reset's first cycle were checked above

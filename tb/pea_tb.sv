@@ -1809,15 +1809,27 @@ module pea_tb;
     if (model.bist_runs != 2)
       bench_fail($sformatf("%0d BIST runs, expected 2", model.bist_runs));
 
-    // core resets from s + 1 to f + 3
+    // core resets from s + 1 to f + 3, then runs stopped soon after a stopped run
     wait_dma();
     bist_stop_cases();
+    bist_restart_cases();
     finish_test();
   endtask
 
   // BIST STOPPED BY A CORE RESET
   localparam logic [39:0] STATUS_STOPPED = {4'b1010, 24'd0, 8'd0, 4'b1001};
   localparam logic [39:0] STATUS_CLEARED = {4'b1010, 24'd0, 8'd0, 4'b0001};
+
+  // Ring rising edges `phase` ns after a clk rising edge, once the ring queue is empty.
+  task automatic set_ring_phase(real phase);
+    real step;
+    wait_ring();
+    step = phase - (ring_next_ns - period_ns / 2.0);
+    step = step - period_ns * $floor(step / period_ns);
+    ring_delay_ns = step;
+    while (ring_delay_ns != 0.0)
+      @(posedge clk);
+  endtask
 
   // One run, started from a cleared ring with the ring's rising edges `phase` ns after a clk rising
   // edge, and a core reset at edge s + offset, or f + offset, for `length` cycles. The status is read
@@ -1826,19 +1838,12 @@ module pea_tb;
                                 output bit stuck);
     logic [39:0] status;
     longint      limit;
-    real         step;
     string       name;
     stuck = 0;
     name = $sformatf("reset at %s + %0d for %0d cycles, ring phase %0.2f ns", from_end ? "f" : "s", offset,
                      length, phase);
 
-    // ring phase
-    wait_ring();
-    step = phase - (ring_next_ns - period_ns / 2.0);
-    step = step - period_ns * $floor(step / period_ns);
-    ring_delay_ns = step;
-    while (ring_delay_ns != 0.0)
-      @(posedge clk);
+    set_ring_phase(phase);
 
     // cleared ring, then the start
     st.ring_reset(4);
@@ -1922,6 +1927,97 @@ module pea_tb;
     $display("stopped runs: %0d cases, %0d to read as aborted", cases, stopped);
     if (!stuck && model.bist_aborts - aborts != stopped)
       bench_fail($sformatf("model counts %0d stopped runs, expected %0d", model.bist_aborts - aborts, stopped));
+  endtask
+
+  // RUN STOPPED SOON AFTER A STOPPED RUN
+  // Run A is stopped by a one-cycle core reset at edge e. The update of run B's request falls d clk edges
+  // earlier than the first clk edge c after it, so e = c - d, and B starts at s = c + 2, in A's drain when d
+  // is small. Ring edges stay at least 30 ps from clk edges, so the request's synchronizer takes exactly
+  // two edges. A second core reset at s + k stops B, and the ring, never reset meanwhile, must read B as
+  // aborted 8 ring cycles after flag_ready is high again.
+  task automatic bist_restart_case(int d, int k, real phase, output bit stuck);
+    logic [39:0] status;
+    longint      limit;
+    longint      c;
+    longint      s;
+    real         update_ns;
+    string       name;
+    stuck = 0;
+    name = $sformatf("B's request at e + %0d, its reset at s + %0d, ring phase %0.2f ns", d, k, phase);
+    set_ring_phase(phase);
+
+    // run A, then the request low and B's request shifted in
+    st.ring_write(2'b01);
+    limit = cycle + 1000;
+    while (flag_ready !== 1'b0 && cycle < limit)
+      @(posedge clk);
+    if (flag_ready !== 1'b0) begin
+      bench_fail($sformatf("%s: run A did not start", name));
+      stuck = 1;
+      return;
+    end
+    st.ring_write(2'b00);
+    for (int i = 0; i < 40; i++)
+      st.ring_q.push_back('{rst_n: 1'b1, shift: 1'b1, si: (i == 0), default: 1'b0});
+    wait_ring();
+
+    // B's update 8 ring cycles ahead, A's reset d edges before the first clk edge after it
+    @(posedge clk);
+    update_ns = ring_next_ns;
+    if (update_ns <= $realtime)
+      update_ns += RING_NS;
+    update_ns += 8.0 * RING_NS;
+    c = cycle + longint'($floor((update_ns - $realtime) / period_ns));
+    s = c + 2;
+    plan_first = c - d;
+    plan_length = 1;
+    while ($realtime < update_ns - RING_NS)
+      @(posedge clk);
+    st.ring_q.push_back('{rst_n: 1'b1, update: 1'b1, default: 1'b0});
+
+    // B stopped at s + k
+    at_cycle(c - d + 1);
+    plan_first = s + k;
+    at_cycle(s + k + 1);
+    limit = cycle + 40;
+    while (flag_ready !== 1'b1 && cycle < limit)
+      @(posedge clk);
+    if (flag_ready !== 1'b1) begin
+      bench_fail($sformatf("%s: flag_ready low after the reset", name));
+      stuck = 1;
+      return;
+    end
+
+    // read, with the request written low for the next case
+    repeat (8)
+      @(posedge clk_ring);
+    st.ring_samples.delete();
+    st.ring_queue_exchange(2'b00);
+    ring_collect(status);
+    if (status !== STATUS_STOPPED)
+      bench_fail($sformatf("%s: e = %0d, status %010h, expected %010h", name, c - d, status, STATUS_STOPPED));
+  endtask
+
+  task automatic bist_restart_cases();
+    localparam int CASES = 96;
+    real phase;
+    bit  stuck;
+    int  aborts;
+    watchdog_cycles = cycle + CASES * 2500;
+    aborts = model.bist_aborts;
+    stuck = 0;
+    st.ring_write(2'b00);
+
+    // d runs through 1 to 60 and on to 36 again, k through 1 to 16, the phase through 30 ps to 1.22 ns
+    for (int i = 0; i < CASES && !stuck; i++) begin
+      phase = 0.001 * (30 + (397 * i) % 1190);
+      bist_restart_case(1 + (7 * i) % 60, 1 + i % 16, phase, stuck);
+    end
+    plan_first = -1;
+
+    $display("runs stopped after a stopped run: %0d cases", CASES);
+    if (!stuck && model.bist_aborts - aborts != 2 * CASES)
+      bench_fail($sformatf("model counts %0d stopped runs, expected %0d", model.bist_aborts - aborts, 2 * CASES));
   endtask
 
   // RANDOM MIX
