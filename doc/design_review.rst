@@ -8,7 +8,8 @@ fix. A second reading of the plan against the requirements added S1 to S5,
 and the first top clock tree run added S6. The review of the first full
 pass (both levels routed and run through sign-off) added C1 to C7 and moved
 the tile's outline (R12); the closure's runs added C8 to C20, and faults
-found in release 1.1 added C21 to C23.
+found in release 1.1 added C21 to C23, and a fault found after its fixes
+added C24.
 The last column names the bench run or flow run that covers the finding; a
 finding stays open until that run passes.
 
@@ -466,9 +467,9 @@ finding stays open until that run passes.
        ``a000000001`` and a ring master polling for done or aborted waited
        for ever. Resets at ``s + 1`` to ``s + 5`` could all miss.
      - serious
-     - The core holds a stop flag from the reset until the ring sends it
-       back, and the ring sets aborted on the flag (*Houilles-PEA
-       interface*, section "Ring register").
+     - A core reset of a busy run sets a flag in the core that ``rst_n``
+       leaves alone, and the ring reads aborted from it (C24 gives its
+       present form).
      - bench ``test=bist``
    * - C22
      - Both shift-mode SDCs held the port ``scan_en`` at 1, which also holds
@@ -491,3 +492,17 @@ finding stays open until that run passes.
      - One alternating 50 um lattice (49 bumps) and a denser M8 and M9 mesh
        (R10).
      - top sign-off ``ir``, ``make ir-maps``
+   * - C24
+     - The C21 flag was held until the ring sent it back, and the ring's
+       release stayed high for about three ``clk_ring`` cycles after the
+       core had dropped it. Run B, started 3 to 62 cycles after a core reset
+       that stopped run A and stopped itself 1 to 16 cycles after its start,
+       then raised a one-cycle flag that no ring edge need sample, or one
+       merged with A's, while the ring had cleared aborted on B's busy rise.
+       35 of 96 such cases read ``a000000001``.
+     - serious
+     - The core keeps a stopped flag as a level, cleared by the next start
+       and by a ring reset, and the ring reads it through its synchronizer
+       like the other status bits (*Houilles-PEA interface*, section "Ring
+       register").
+     - bench ``test=bist``

@@ -297,15 +297,17 @@ never be captured.
 
 A core reset can end a run within one ``clk`` cycle, which no ``clk_ring``
 edge need sample, so the aborted bit does not rest on busy. A core edge that
-samples ``rst_n`` low while a run is busy sets a stop flag, which ``rst_n``
-does not clear. The flag stays high until the ring has synchronized it and
-sent it back. The ring sets aborted when the flag arrives, within four
-``clk_ring`` cycles of the reset's first edge, and clears it with
-``ring_rst_n`` and when busy rises. Every run stopped from edge ``s + 1`` to
-edge ``f + 2`` (section "BIST") therefore reads as aborted, and this includes
-a core reset whose first edge is ``f + 1`` or ``f + 2``. A core reset whose
-first edge is ``f + 3`` or later finds no run busy and reads busy, done and
-aborted low.
+samples ``rst_n`` low while a run is busy sets a stopped flag in the core,
+which ``rst_n`` does not clear. The next start clears it, as it clears done,
+so the flag always describes the last run. It crosses to ``clk_ring`` like
+the other status bits and reaches the capture input within three
+``clk_ring`` cycles of the reset's first edge. The same latency holds for a
+run stopped at any time after an earlier stopped run, including a run that
+started in the drain of the core reset that stopped the earlier one. Every
+run stopped from edge ``s + 1`` to edge ``f + 2`` (section "BIST") therefore
+reads as aborted, and this includes a core reset whose first edge is
+``f + 1`` or ``f + 2``. A core reset whose first edge is ``f + 3`` or later
+finds no run busy and reads busy, done and aborted low.
 
 Broadcast
 ---------
@@ -471,7 +473,7 @@ from 1 to 0 through the reset does not start BIST. A capture, shift or update
 in the first ``clk_ring`` cycle after the reset acts normally. A run that a
 core reset stops while ``ring_rst_n`` is sampled low, or within three ``clk``
 cycles after the first ``clk_ring`` edge that samples it high, may or may not
-read as aborted, because the ring reset releases the stop flag.
+read as aborted, because the ring reset clears the core's stopped flag.
 
 BIST
 ----

@@ -621,17 +621,16 @@ All resets are synchronous and active low.
 
 * ``rst_n`` clears the core's control state: pipeline valid bits, load-VLIW
   state, the VLIW bases, DMA channels (accepted requests are discarded),
-  flag registers, conflict bits, BIST state and status, apart from the stop
-  flag of a run that it ends, which the ring reads as aborted. The register file,
+  flag registers, conflict bits, BIST state and status, apart from the
+  stopped flag of the last run, which the ring reads as aborted. The register file,
   address registers, accumulators and memories keep their contents, which are
   undefined after power-up. The link and the ring keep running. The DMA master
   must be reset with the array (design review R5).
 * ``link_rst_n`` clears only the link valid bits. It travels with the link, one
   register a tile, and the top holds ``link_out_valid`` low while it is
   asserted. It must stay low for at least 10 cycles.
-* ``ring_rst_n`` clears the ring's shift and update registers and its abort
-  bit, and releases a stop flag that the ring has not yet taken. The core
-  keeps running.
+* ``ring_rst_n`` clears the ring's shift and update registers, its aborted
+  bit and the core's stopped flag. The core keeps running.
 
 The outcome of each reset at the ports, cycle by cycle, is in the interface
 document.
