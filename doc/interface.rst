@@ -493,7 +493,8 @@ cycle, during ``rst_n`` too. A start in the cycles after a core reset, before
   the DMA channels complete the bank accesses of their accepted requests.
   Responses may still wait for ``rsp_ready``.
 * BIST then runs March C- on all 24 macros for 2,560 cycles. It takes the
-  macros at the latest of edge ``s + 3``, edge ``r + 4`` of the last core
+  macros at the latest of edge ``s + 3`` (``s + 2`` for a start while
+  ``flag_ready`` is still low after a core reset), edge ``r + 4`` of the last core
   reset, edge ``L + 13`` for the last word ``L`` accepted since that reset,
   and edge ``g + 3`` for the last bank edge ``g`` of an accepted DMA request.
   No PE state and no bank access changes meanwhile.
