@@ -495,7 +495,7 @@ proc unbuffered_reach {inst} {
   set load [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
   set points {}
   foreach cell [list $driver $load] {
-    set box [[$block findInst [get_full_name $cell]] getBBox]
+    set box [[sta::sta_to_db_inst $cell] getBBox]
     lappend points [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
   }
   lassign $points x0 y0 x1 y1
