@@ -107,7 +107,9 @@ build/$(1)/final_SS.spef: build/$(1)/final.odb flow/scripts/extract.tcl flow/scr
 
 build/$(1)/final_TT.spef build/$(1)/final_FF.spef: build/$(1)/final_SS.spef
 
-build/$(1)/final.gds: build/$(1)/final.def flow/scripts/stream_gds.py
+# final.def has no recipe of its own, so make may keep its old date after the final stage has written it; the
+# database names the rebuild.
+build/$(1)/final.gds: build/$(1)/final.def build/$(1)/final.odb flow/scripts/stream_gds.py
 	$$(call run_stage,$(1),final_gds,$$(PYTHON_EXE) flow/scripts/stream_gds.py $$< $$@ $(1))
 endef
 

@@ -266,16 +266,31 @@ proc tree_pins {net} {
 # buffer of its own (clkbuf_retap_*) at an earlier pin of the ungated tree: the pin within clock_retap_reach um
 # whose arrival at SS, plus the buffer and about clock_retap_wire_ps a um of wire, comes nearest the gate's
 # clock arrival less the branch's lateness. A gate already fed so has its buffer moved to a new pin.
+# A late leaf of the ungated tree with no balance buffer ahead of it is fed the same way at its buffer's input.
+# On the tree stage of commit 241beee, split leaves of the broadcast registers at the west edge stood 171 to 211 um
+# from their parents, no tree pin within clock_feed_reach matched the parents' arrival, and their registers stood
+# up to 178.9 ps after the mean, 152.8 ps on the final top. Such a leaf may stand 55 um or more from the trunk of
+# the tree, where the early pins are, so a leaf's reach is clock_leaf_retap_reach. With the gates' 60 um, two split
+# leaves of u_ring's clk flops at (128.6, 108.9) and (160.9, 105.8) um found no pin within 95 ps of their aim.
+set ::clock_leaf_retap_reach 80   ;# um
 # The choice is made for every late gate of a pass before any is fed anew, since a timing query between the edits
 # and the next estimate finds the parasitics out of step (EST-0104). A choice that misses by more than
 # clock_retap_tolerance and by more than half the lateness is not taken.
 proc retap_choice {gate lateness} {
-  global clock_retap_buffer_ps clock_retap_wire_ps clock_retap_reach clock_retap_tolerance
+  global clock_retap_buffer_ps clock_retap_wire_ps clock_retap_reach clock_retap_tolerance clock_leaf_retap_reach
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set clock_pin [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+  set inst [sta::sta_to_db_inst [get_cells $gate]]
+  set is_gate [string match ICG* [[$inst getMaster] getName]]
+  set input [expr {$is_gate ? "CLK" : "A"}]
+  set reach [expr {$is_gate ? $clock_retap_reach : $clock_leaf_retap_reach}]
+  set clock_pin [$inst findITerm $input]
   lassign [lrange [$clock_pin getAvgXY] 1 2] x y
-  set aim [expr {[arrival_ps $gate/CLK SS] - $lateness}]
+  set aim [expr {[arrival_ps $gate/$input SS] - $lateness}]
+  # No pin at or below a buffer's output is a candidate.
+  set output [$inst findITerm Y]
+  set below {}
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} { set below [tree_pins [$output getNet]] }
   # The gate's present feed is no candidate.
   set source [[$clock_pin getNet] getFirstOutput]
   set own ""
@@ -283,10 +298,11 @@ proc retap_choice {gate lateness} {
   set best ""
   foreach iterm [tree_pins [[$block findBTerm clk] getNet]] {
     if {$own ne "" && [$iterm getInst] eq $own} continue
-    if {[$iterm getNet] eq [$clock_pin getNet]} continue
+    if {[$iterm getNet] eq [$clock_pin getNet] || [$iterm getInst] eq $inst || $iterm in $below} continue
+    if {$output ne "NULL" && [$iterm getNet] eq [$output getNet]} continue
     lassign [lrange [$iterm getAvgXY] 1 2] px py
     set length [expr {double(abs($px - $x) + abs($py - $y)) / $dbu}]
-    if {$length > $clock_retap_reach} continue
+    if {$length > $reach} continue
     if {[catch {arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" SS} arrival]} continue
     set miss [expr {abs($arrival + $clock_retap_buffer_ps + $clock_retap_wire_ps * $length - $aim)}]
     if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $iterm $px $py $length] }
@@ -295,7 +311,7 @@ proc retap_choice {gate lateness} {
   # lateness: a branch left early gets delay buffers in the next pass, a late one none.
   if {$best eq "" || [lindex $best 0] > max($clock_retap_tolerance, $lateness / 2.0)} {
     utl::warn FLW 72 [format "%s: no tree pin within %.0f um feeds it %.1f ps earlier within %.0f ps (clock at %.1f ps, best miss %s)" \
-      $gate $clock_retap_reach $lateness $clock_retap_tolerance [expr {$aim + $lateness}] \
+      $gate $reach $lateness $clock_retap_tolerance [expr {$aim + $lateness}] \
       [expr {$best eq "" ? "none" : [format %.1f [lindex $best 0]]}]]
     return ""
   }
@@ -606,6 +622,16 @@ proc balance_branches {estimate {remove 1} {retap 1}} {
                 dict set retaps $gate $lateness
               }
             }
+          } elseif {![llength $chain] && $retap} {
+            # A late ungated leaf is fed anew at its buffer by its lateness after the mean.
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
+            if {[llength $driver] == 1 && [string match BUF* [get_property $driver ref_name]]} {
+              set buffer [get_full_name $driver]
+              set lateness [expr {$offset - ($balance_bar - $balance_margin)}]
+              if {![dict exists $retaps $buffer] || [dict get $retaps $buffer] < $lateness} {
+                dict set retaps $buffer $lateness
+              }
+            }
           }
           if {[llength $chain] && $chain ni $late} { lappend late $chain }
           continue
@@ -628,7 +654,7 @@ proc balance_branches {estimate {remove 1} {retap 1}} {
         if {$offset < -$balance_tolerance && [list [get_full_name $pin]] ni $early} { lappend early [list [get_full_name $pin]] }
       }
     }
-    # Late gates without a buffer to take out are fed anew, alone in their pass.
+    # Late gates and leaves without a buffer to take out are fed anew, alone in their pass.
     set choices {}
     dict for {gate lateness} $retaps {
       if {$lateness <= $balance_tolerance} continue
@@ -668,7 +694,7 @@ proc balance_branches {estimate {remove 1} {retap 1}} {
     detailed_placement
     eval $estimate
   }
-  utl::info FLW 70 "$added delay buffers ahead of clock gates, leaves and tiles, $removed taken out, $fed gates fed anew"
+  utl::info FLW 70 "$added delay buffers ahead of clock gates, leaves and tiles, $removed taken out, $fed gates and leaves fed anew"
   return $added
 }
 

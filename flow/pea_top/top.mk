@@ -99,7 +99,7 @@ build/pea_top/final_TT.spef build/pea_top/final_FF.spef: build/pea_top/final_SS.
 # here with 'cell pea_tile has no layout' when nothing asked for it), else it is merged when it exists.
 TILE_GDS ?= $(TILE_VIEWS)/pea_tile.gds
 
-build/pea_top/final.gds: build/pea_top/final.def flow/pea_top/stream_gds.py \
+build/pea_top/final.gds: build/pea_top/final.def build/pea_top/final.odb flow/pea_top/stream_gds.py \
     $(if $(filter final,$(TILE_VIEW_SOURCE)),$(TILE_GDS),$(wildcard $(TILE_GDS)))
 	$(call run_stage,pea_top,final_gds,$(PYTHON_EXE) flow/pea_top/stream_gds.py $< $@ $(TILE_GDS))
 
