@@ -21,9 +21,12 @@ figures in these notes come from the release build of release 1.1 unless a
 sentence names another run. The tile's layout is the same in both builds;
 for the top, the fixes build's figures are in the README and in the run
 record *Faults of release 1.1: BIST stop, shift mode and bump lattice*.
-Budgets, loads and the
-memories' stated power are inputs of the design and do not change with the
-build.
+The fixes build's top predates the mend of design review C24 (commit
+``d76fb77``), which changes the BIST and ring logic of the top alone. The
+top of the present RTL has not yet passed sign-off (README, section
+*Status*), so the top's figures here are those of the fixes build. Budgets,
+loads and the memories' stated power are inputs of the design and do not
+change with the build.
 
 Build
 -----
@@ -907,8 +910,10 @@ Estimates
 Open items
 ----------
 
-In the fixes build ``signoff/pending`` is empty. One weakness stays listed
-in *Houilles-PEA design review*:
+In the fixes build ``signoff/pending`` was empty. The first build of the
+present RTL left three rows there, on the top's clocks, DRC and LVS (README,
+section *Status*). One weakness stays listed in *Houilles-PEA design
+review*:
 
 * The flow's own tile views, on which the top was built, differ from the flat
   tiles on the link and scan ports (design review C20). The hand-off views

@@ -579,19 +579,61 @@ this table.
      - 0
      - 5,878.7 / 103,279 die
      - 20,550 / 14,400 synthesized
+   * - bist_stopped_flag (bench ``test=bist``: old RTL of ``8e85368`` against ``d76fb77``)
+     - top
+     - RTL bench: 35 of 96 runs stopped soon after a stopped run read ``a000000001`` on the old RTL, 0 on the new
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - bist_stopped_flag (make signoff of ``d76fb77`` in a copy of the fixes build's clone)
+     - top
+     - tree stage stopped: ``invalid command name "NULL"`` in ``unbuffered_reach``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 14,167 synthesized
+   * - bist_stopped_flag (same copy brought to ``241beee``, from the top's tree stage)
+     - both
+     - final, sign-off: tile PASS 26; top FAIL clocks (port skew 149.1 ps, 11 registers over), drc and lvs (GDS of the fixes build); every own check passes
+     - +4.2 / +12.7
+     - 0
+     - +3.8 / +5.4
+     - 0
+     - 0 (router); GDS stale
+     - 5,878.7 / 103,279 die
+     - 20,550 / 14,167 synthesized
+   * - bist_stopped_flag (scratch: tree and global route stages of ``12f9c24`` on the scan database of ``241beee``)
+     - top
+     - global route after repair; port skew 57.1 ps (61.4 ps at the tree stage), 0 registers over
+     - -36.3 (two gate enables)
+     - -80.9
+     - +8.1
+     - 0
+     - --
+     - --
+     - --
 
 Present databases
 -----------------
 
 No database of this project is kept between sessions; each is rebuilt from
-the committed files. The last build of both levels is the fixes build of
-release 1.1's three faults, ``make signoff`` in a clean clone started at
-``c94336e`` and brought to ``74b128f`` in the top's global placement
-(*Faults of release 1.1: BIST stop, shift mode and bump lattice*). Its tile is
-built from the same inputs as in releases 1.0 (``v1.0``) and 1.1 (``v1.1``),
-with the same sign-off figures. The tile
-outline is 64.8 x 90.72 um (1.40) and the top's die 318.762 x 324.000 um
-(*Tile outline at 1.4 to 1*).
+the committed files. The last build that passed at both levels is the fixes
+build of release 1.1's three faults, ``make signoff`` in a clean clone
+started at ``c94336e`` and brought to ``74b128f`` in the top's global
+placement (*Faults of release 1.1: BIST stop, shift mode and bump
+lattice*). Its top carries fault C24 of the design review. The last
+complete build of the present RTL is that of ``241beee`` (*BIST stopped flag
+after a stopped run*), whose top failed sign-off. Its tile is built from the
+same inputs as in releases 1.0 (``v1.0``) and 1.1 (``v1.1``), with the same
+sign-off figures. The tile outline is 64.8 x 90.72 um (1.40) and the top's
+die 318.762 x 324.000 um (*Tile outline at 1.4 to 1*).
 
 Open items
 ----------
@@ -599,8 +641,11 @@ Open items
 Open items stand in ``signoff/pending`` with their figures. The bench has no
 open item (``tb/pending`` is not used).
 
-No row stands in ``signoff/pending``: the fixes build passes every check of
-the sign-off command and every own check. The flow's own tile views stay as
+Three rows stand in ``signoff/pending``, all from the top's sign-off in the
+build of ``241beee``: ``pea_top:clocks`` (port skew 149.1 ps at SS),
+``pea_top:drc`` and ``pea_top:lvs`` (read on the GDS of the fixes build).
+Commit ``12f9c24`` carries the fix of each, and its routed build had not
+finished when these records were written. The flow's own tile views stay as
 they are (design review C20).
 
 Weaknesses of the checks that are not pending rows are listed in
@@ -620,4 +665,8 @@ registers, called for by the ``rtl`` check's report on the ``[[retimed]]``
 entry (``note: not a full proof: 18 of 9695 compare points rest on 20000
 random cycles``, design review C7). From the freeze on, coverage runs in CI
 with the bench and the mutants, and every later RTL change names the report,
-review finding or failing test that calls for it.
+review finding or failing test that calls for it. Two have followed, both in
+the top's BIST and ring and neither in the tile: ``b189e65`` (design review
+C21, the bench case of a core reset at ``s + 1`` to ``s + 5``) and
+``d76fb77`` (C24, the bench cases of a run stopped soon after a stopped run,
+*BIST stopped flag after a stopped run*).
