@@ -619,6 +619,16 @@ this table.
      - --
      - --
      - --
+   * - bist_stopped_flag (make signoff of ``12f9c24`` in the same copy, from detailed routing on the scratch run's tree and global route databases)
+     - top
+     - finish stage stopped: DRT-1231, no access point for ``u_dma0.spare_wdata[5]``'s SE pin after repair; after detailed routing port skew 58.8 ps, 0 registers over
+     - -63.6 after routing (two gate enables)
+     - -178.5
+     - -1.6
+     - 0
+     - 0 after routing; 1,387 when the finish stage stopped
+     - --
+     - --
 
 Present databases
 -----------------
@@ -644,8 +654,9 @@ open item (``tb/pending`` is not used).
 Three rows stand in ``signoff/pending``, all from the top's sign-off in the
 build of ``241beee``: ``pea_top:clocks`` (port skew 149.1 ps at SS),
 ``pea_top:drc`` and ``pea_top:lvs`` (read on the GDS of the fixes build).
-Commit ``12f9c24`` carries the fix of each, and its routed build had not
-finished when these records were written. The flow's own tile views stay as
+Commit ``12f9c24`` carries the fix of each. Its build routed the top with
+port skew 58.8 ps and then stopped in the finish stage (DRT-1231), so none
+of the three is closed yet. The flow's own tile views stay as
 they are (design review C20).
 
 Weaknesses of the checks that are not pending rows are listed in

@@ -149,12 +149,36 @@ which only the flow times in the functional mode. Every other functional
 endpoint has at least +7.5 ps, and hold +8.1 ps. The finish stage swaps
 gate flavors and balance buffers for such enables.
 
-The build of ``12f9c24`` runs in the same copy: the tree and global route
+Build of ``12f9c24``
+--------------------
+
+The build of ``12f9c24`` ran in the same copy. The tree and global route
 databases of the scratch run above, which the same scripts give from the
 same scan database at 8 threads, were put in place, and ``make signoff``
-went on from detailed routing at 19:18. It had not finished when these
-records were written, so no routed or sign-off figure of ``12f9c24`` is
-given here.
+went on from detailed routing at 19:18. Detailed routing ended with 0
+violations, port skew 58.8 ps at SS with no register over the bar, and
+setup -63.6 ps at SS before the finish stage (-45.6 ps in the fixes build
+at the same point), again at the enables of the two gates fed anew:
+
+.. code-block:: text
+
+   u_bist.u_fail_gate.u_icg/ENA (ICGx4_ASAP7_75t_R) 1573.4 1637.0  -63.6 (VIOLATED)
+   u_dma0.u_try_gate.u_icg/ENA (ICGx4_ASAP7_75t_R) 1552.0 1599.8  -47.8 (VIOLATED)
+
+The finish stage's repair then met setup and hold on its estimate (9
+endpoints repaired, 84 hold buffers), but the detailed router's pass over
+the 1,084 changed nets stopped at 20:34 in its second iteration, with 1,387
+violations left:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_dma0.spare_wdata\[5\]$_DFF_P_/SE does not have access point
+   Error: finish.tcl, 90 DRT-1231
+
+The repair's legalization had left that flop's scan-enable pin with no
+access point for the router. The cause, the cells beside the flop, was not
+traced in this run, and the finish stage was not run again. No final
+database, sign-off or own check of ``12f9c24`` exists.
 
 Not run: the bench cases with a second core reset longer than one cycle,
 and the new cases on a netlist outside the sign-off command's ``gatesim``.
