@@ -175,10 +175,15 @@ violations left:
    [ERROR DRT-1231] Pin u_dma0.spare_wdata\[5\]$_DFF_P_/SE does not have access point
    Error: finish.tcl, 90 DRT-1231
 
-The repair's legalization had left that flop's scan-enable pin with no
-access point for the router. The cause, the cells beside the flop, was not
-traced in this run, and the finish stage was not run again. No final
-database, sign-off or own check of ``12f9c24`` exists.
+A second run of the finish stage on the same routed database (scratch,
+stopped before its detailed routing) read the flop and its neighbours
+before that pass. The flop stands at (315.144, 167.400) um, 3.1 um inside
+the core's east edge beside the row-end tap cells, and it and the eight
+cells next to it have the same masters, places and orientations as after
+detailed routing, where the pin was routed. So the repair did not move
+them, and the access point was lost in the incremental pass itself. Why it
+was lost was not traced, and no fix was tried. No final database,
+sign-off or own check of ``12f9c24`` exists.
 
 Not run: the bench cases with a second core reset longer than one cycle,
 and the new cases on a netlist outside the sign-off command's ``gatesim``.
