@@ -176,8 +176,8 @@ violations left:
    Error: finish.tcl, 90 DRT-1231
 
 A second run of the finish stage on the same routed database (scratch,
-stopped before its detailed routing) read the flop and its neighbours
-before that pass. The flop stands at (315.144, 167.400) um, 3.1 um inside
+stopped once its detailed routing had begun, with no result) read the flop
+and its neighbours before that pass. The flop stands at (315.144, 167.400) um, 3.1 um inside
 the core's east edge beside the row-end tap cells, and it and the eight
 cells next to it have the same masters, places and orientations as after
 detailed routing, where the pin was routed. So the repair did not move
