@@ -21,8 +21,9 @@ its own build. Other measured figures in these notes come from the release
 build of release 1.1 unless a sentence names another run. The tile's layout
 is the same in all these builds. The fixes build's top predates the mend
 of design review C24 (commit ``d76fb77``), which changes the BIST and ring
-logic of the top alone. The top of the present RTL signs off in the C24
-build (README, section *Status*: setup +16.9 ps at SS, hold +7.5 ps at FF,
+logic of the top alone. The top of the present RTL passes sign-off in the
+C24 build, which was pieced together from stages run at several commits
+and is not the design's sign-off (README, section *Status*: setup +16.9 ps at SS, hold +7.5 ps at FF,
 port skew 44.2 ps, IR drop 0.99% VDD and 1.10% VSS, 223.19 mW); its pins,
 bumps, budgets and views follow the same files as the fixes build's, and
 the figures of the fixes build below were not all measured again on it.
