@@ -10,23 +10,22 @@ core runs on ``clk`` at 800 MHz, the ring on ``clk_ring`` at 100 MHz. The
 behaviour at the ports is specified in *Houilles-PEA interface*, and the
 design in *Houilles-PEA specification*.
 
-The sign-off figures in these notes come from the fixes build of release
-1.1's three faults, ``make signoff`` in a clean clone with the layouts of
-commit ``74b128f`` (top: setup +13.6 ps at SS, hold +5.0 ps at FF, port skew
-45.7 ps, IR drop 1.09% VDD and 1.02% VSS at full load, 223.32 mW), unless a
-sentence names the C24 build. Release 1.0 (``v1.0``, commit ``5476a60``)
-and release 1.1 (``v1.1``, commit ``184cae2``) carry the faults that design
-review C21 to C23 describe; the hand-off figures of release 1.1 come from
-its own build. Other measured figures in these notes come from the release
-build of release 1.1 unless a sentence names another run. The tile's layout
-is the same in all these builds. The fixes build's top predates the mend
-of design review C24 (commit ``d76fb77``), which changes the BIST and ring
-logic of the top alone. The top of the present RTL passes sign-off in the
-C24 build, which was pieced together from stages run at several commits
-and is not the design's sign-off (README, section *Status*: setup +16.9 ps at SS, hold +7.5 ps at FF,
-port skew 44.2 ps, IR drop 0.99% VDD and 1.10% VSS, 223.19 mW); its pins,
-bumps, budgets and views follow the same files as the fixes build's, and
-the figures of the fixes build below were not all measured again on it.
+The sign-off figures in these notes come from the sign-off build, one
+``make signoff`` of commit ``ea9a8c4`` in a clean clone (README, section
+*Status*: top setup +16.9 ps at SS, hold +7.5 ps at FF, port skew 44.2 ps,
+IR drop 0.99% VDD and 1.10% VSS at full load, 223.19 mW), unless a sentence
+names another run. Its tile's final DEF and netlist are byte for byte those
+of the fixes build of release 1.1 (``make signoff`` with the layouts of
+commit ``74b128f``), whose tile figures are those of release 1.0 (``v1.0``,
+commit ``5476a60``) and release 1.1 (``v1.1``, commit ``184cae2``). Those
+releases carry the faults that design review C21 to C23 describe, and the
+fixes build's top the fault of C24; the top was built again for each mend.
+Figures measured on those earlier builds and not again on the sign-off
+build name their build: the release build of release 1.1 for the hand-off
+figures and other measured figures, the fixes build for some of the top's.
+The top's pins, bumps, budgets and views follow the same files in all these
+builds.
+
 Budgets, loads and the memories' stated power are inputs of the design and
 do not change with the build.
 
@@ -377,8 +376,10 @@ by the 10 ns test period (``set_max_delay -ignore_clock_latency``), since
 the tester times it to each domain's own clock.
 
 A budget counts from the top's register nearest the mean clock arrival,
-which the SDC names as its reference (``dma1_addr[3]$_DFF_P_/CLK`` for
-``clk`` in ``pea_top.func.sdc``). The control processor, the DMA master and
+which the SDC finds on the layout that it is read with (``at_mean_arrival``
+in ``pea_top.func.sdc``): ``u_dma0.spare_wdata[7]$_DFF_P_/CLK`` for ``clk``
+in the final stage of the sign-off build
+(``build/pea_top/reports/final_clock.txt``). The control processor, the DMA master and
 the far array must therefore launch and capture at clock edges that line up
 with the block's mean register arrival. Any offset between the two comes out
 of the budget outside the block.
@@ -387,18 +388,17 @@ Clocks
 ------
 
 The tree of ``clk`` enters at the west edge, at the centre band, and feeds
-the top's 1,120 registers, the eight tiles' clock pins and the 24 SRAM
-clocks. ``clk_ring`` enters at the east edge and feeds the ring's 114
+the top's 1,123 register clock pins, the eight tiles' clock pins and the 24
+SRAM clocks. ``clk_ring`` enters at the east edge and feeds the ring's 116
 registers. The insertion delays below are measured from an ideal edge at the
 port to the top's own registers, midway between early and late arrival with
-the 5% derates (the views sessions of ``make handoff`` in the release
-build, ``make signoff`` of commit ``5476a60``, in
-``pea_top_CORNER_clocks.txt``). Tiles and SRAMs
-are left out, as in the port budgets' reference. The views are written
-without a driving cell on the clock ports, so their means lie below the
-flow's, which puts the SDC's ``BUFx2_ASAP7_75t_R`` on them.
+the 5% derates (the views sessions of ``make handoff`` in the sign-off
+build, in ``pea_top_CORNER_clocks.txt``). Tiles and SRAMs are left out, as
+in the port budgets' reference. The views are written without a driving
+cell on the clock ports, so their means lie below the flow's, which puts the
+SDC's ``BUFx2_ASAP7_75t_R`` on them.
 
-.. list-table:: Clock insertion at the top's registers (ps)
+.. list-table:: Clock insertion at the top's registers (ps, sign-off build)
    :header-rows: 1
 
    * - Clock
@@ -412,71 +412,71 @@ flow's, which puts the SDC's ``BUFx2_ASAP7_75t_R`` on them.
      - Reference, no derate
    * - ``clk``
      - SS
-     - 565.8
-     - 611.1
-     - 650.0
-     - 84.2
-     - 45.3
-     - 569.4 to 652.7
-     - 599.4 to 621.7
+     - 592.3
+     - 636.2
+     - 671.9
+     - 79.6
+     - 43.9
+     - 593.9 to 678.5
+     - 625.2 to 646.2
    * - ``clk``
      - TT
-     - 420.3
-     - 461.4
-     - 501.3
-     - 81.0
-     - 41.1
-     - 430.8 to 492.3
-     - 453.5 to 468.9
+     - 440.8
+     - 487.3
+     - 518.0
+     - 77.2
+     - 46.5
+     - 455.4 to 519.4
+     - 479.3 to 494.7
    * - ``clk``
      - FF
-     - 336.6
-     - 377.9
-     - 417.6
-     - 81.1
-     - 41.3
-     - 351.9 to 403.9
-     - 370.4 to 384.7
+     - 357.0
+     - 403.5
+     - 433.3
+     - 76.3
+     - 46.5
+     - 378.2 to 428.9
+     - 398.1 to 408.5
    * - ``clk_ring``
      - SS
+     - 175.1
      - 188.1
-     - 197.2
-     - 217.5
-     - 29.4
-     - 20.3
-     - 184.0 to 208.4
-     - 193.7 to 198.5
+     - 234.3
+     - 59.3
+     - 46.2
+     - 172.0 to 196.3
+     - 181.0 to 186.9
    * - ``clk_ring``
      - TT
-     - 148.7
-     - 155.9
-     - 174.4
-     - 25.7
-     - 18.5
-     - 145.5 to 164.9
-     - 153.2 to 157.0
+     - 136.4
+     - 147.8
+     - 188.3
+     - 51.9
+     - 40.5
+     - 135.3 to 154.9
+     - 142.5 to 147.5
    * - ``clk_ring``
      - FF
-     - 125.7
-     - 131.9
-     - 149.4
-     - 23.6
-     - 17.4
-     - 124.1 to 141.0
-     - 130.6 to 134.3
+     - 114.0
+     - 124.6
+     - 161.7
+     - 47.7
+     - 37.1
+     - 117.4 to 133.8
+     - 123.6 to 127.4
 
 Port skew is the largest distance of a register from the mean. Every
 register counts as a port register, because ``scan_en`` reaches them all.
 Sign-off measures the same skew with the BUFx2 driver on the port and with
 its own extraction, and found no port register over the bar of 62.5 ps (5%
-of the period) in the top's sign-off run of the release build (41.3 ps at
-SS). With that driver the flow's extraction gives port skew 45.3 ps at SS,
-41.1 ps at TT and 41.3 ps at FF, and mean ``clk`` arrivals of 629.8, 473.0
-and 385.6 ps
-(``build/pea_top/reports/final_clock.txt``, same build). The Liberty view gives the whole
-tree, SRAMs and tiles included, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pins: 482.6 and 671.0 ps for a rising
-``clk`` at SS (the SS view of the same build).
+of the period) in the top's sign-off run of the sign-off build (44.2 ps at
+SS). With that driver the flow's extraction gives port skew 44.2 ps at SS,
+46.7 ps at TT and 46.7 ps at FF, and mean ``clk`` arrivals of 654.9, 499.0
+and 411.4 ps (``build/pea_top/reports/final_clock.txt``, same build). The
+Liberty view gives the whole tree, SRAMs and tiles included, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on its clock pins:
+487.1 and 690.1 ps for a rising ``clk`` at SS (the SS view of the same
+build).
 
 The chip's tree must give the block:
 
@@ -484,8 +484,9 @@ The chip's tree must give the block:
   the block's interfaces by the block's insertion delay to its reference
   register (the Reference columns), so that the budgets above hold,
 * a transition at ``clk`` and ``clk_ring`` no slower than a
-  ``BUFx2_ASAP7_75t_R`` gives into the pin (3.9 fF on ``clk`` and 2.5 fF
-  on ``clk_ring`` at SS, from the view of the same build), which is what sign-off assumed,
+  ``BUFx2_ASAP7_75t_R`` gives into the pin (3.8 fF on ``clk`` and 2.5 fF
+  on ``clk_ring`` at SS, from the view of the same build), which is what
+  sign-off assumed,
 * jitter within the 35 ps of setup and 10 ps of hold uncertainty that the
   block's own paths were closed with,
 * ``clk_ring`` at 100 MHz, asynchronous to ``clk``. Every crossing between
@@ -544,7 +545,7 @@ included, within one core cycle. Sign-off bounds it by the 10 ns test
 period in shift mode. The shift clock is ``clk`` at 10 ns (100 MHz), and
 ``clk_ring`` stays at 10 ns.
 
-.. list-table:: Scan chains (``make pea_top-scan-sim`` on the final netlist of the release build)
+.. list-table:: Scan chains (``make pea_top-scan-sim`` on the final netlist of the sign-off build)
    :header-rows: 1
 
    * - Chains
@@ -556,20 +557,20 @@ period in shift mode. The shift clock is ``clk`` at 10 ns (100 MHz), and
      - ``scan_in[k]``
      - ``scan_out[k]``
      - ``clk``
-     - 3,132 to 3,142
+     - 3,132 to 3,141
    * - 8
      - ``scan_ring_in``
      - ``scan_ring_out``
      - ``clk_ring``
-     - 114
+     - 116
 
 Each core chain runs through its chain in all eight tiles (374 or 375 flops
 each) and then through a region of the top's own flops. ``make
 pea_top-scan-sim TOP_SCAN_NETLIST=build/pea_top/final.v`` shifted a flush
-and a pattern through all nine chains of the final netlist in the release
-build, ``make signoff`` of commit ``5476a60`` (chains 0 to 7: 3,140, 3,140, 3,142, 3,139,
-3,132, 3,140, 3,132 and 3,139 flops, 0 wrong bits of 1,024 each), and its
-run with chain 3 cut failed as it must.
+and a pattern through all nine chains of the final netlist in the sign-off
+build (chains 0 to 7: 3,140, 3,141, 3,140, 3,140, 3,134, 3,140, 3,132 and
+3,140 flops, chain 8: 116 flops, 0 wrong bits of 1,024 each), and its run
+with chain 3 cut failed as it must.
 
 BIST through the ring
 ~~~~~~~~~~~~~~~~~~~~~
@@ -621,7 +622,7 @@ read through the 40-bit ring register on ``clk_ring``. The sequence that
 
 A clean run reads ``a000000005``. With bit 17 of word 90 of PE 5's bank 1
 held at 0 the run reads ``a010000005`` (``make bist-ring bist-ring-bad`` on
-the final netlists of both levels in the release build). BIST leaves every
+the final netlists of both levels in the sign-off build). BIST leaves every
 word of every macro at zero, so the memories' contents are lost.
 
 Power
@@ -633,7 +634,7 @@ times full-load power (2.4% at full load) is shared between the levels, since
 their drops add: the tile keeps 0.5% of the supply and the top 1.9% at full
 load. The chip's own drop from its bumps outward comes on top.
 
-.. list-table:: Static IR drop (fixes build, layouts of commit ``74b128f``)
+.. list-table:: Static IR drop (sign-off build)
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -646,28 +647,28 @@ load. The chip's own drop from its bumps outward comes on top.
      - 0.25%
      - ``signoff run signoff/pea_tile.toml --record``
    * - top, full load, sign-off (share 1.9%)
-     - 1.09%
-     - 1.02%
+     - 0.99%
+     - 1.10%
      - ``signoff run signoff/pea_top.toml --record``
    * - tile, 1.25 x full load (share 0.625%)
      - 0.60%
      - 0.59%
      - ``make ir-maps``
    * - top, 1.25 x full load (share 2.375%)
-     - 1.54%
-     - 1.39%
+     - 1.62%
+     - 1.68%
      - same run
    * - sum of the levels, 1.25 x full load (limit 3%)
-     - 2.14%
-     - 1.98%
+     - 2.22%
+     - 2.27%
      - same run
 
-Sign-off puts the top's worst VDD drop at ``hold12694`` (317.709, 140.13 um),
-on the east edge, and its worst VSS drop at ``sram_clock_buffer_18``. The
+Sign-off puts the top's worst VDD drop at ``delaybuf_28_clk`` (246.348,
+214.65 um) and its worst VSS drop at ``clkbuf_0_clk`` (160.866, 162 um). The
 maps are in *Houilles-PEA power*.
 
 Power at TT by workload, from gate-level activity of the bench's runs on the
-final netlists with extracted wires (``make power-ratios`` in the release
+final netlists with extracted wires (``make power-ratios`` in the sign-off
 build):
 
 .. list-table::
@@ -678,17 +679,17 @@ build):
      - Memories (mW)
      - Total (mW)
    * - full load (every slot, both DMA channels, the link)
-     - 92.67
+     - 92.68
      - 59.50
-     - 152.17
+     - 152.18
    * - partial load (four PEs masked, load and ALU slots, DMA)
      - 20.52
      - 27.70
      - 48.22
    * - idle
-     - 7.09
+     - 7.22
      - 2.80
-     - 9.89
+     - 10.02
 
 The memories' power in this table comes from their stated figures, weighted
 by each memory's enable duty in the run, and the IR analysis counts every
@@ -710,7 +711,7 @@ memory at its enabled figure:
      - 3.5
      - 0.15
 
-The top's sign-off run reads 223.12 mW in the workload's full-load window,
+The top's sign-off run reads 223.19 mW in the workload's full-load window,
 counting each tile at the 10.81 mW of the tile's own run and each memory at
 its Liberty power plus its stated enabled figure. The
 workloads, the ratios against their targets and the method are in
@@ -721,8 +722,8 @@ Hand-off checks
 
 ``make handoff-check`` runs two checks on the views in ``build/handoff/``,
 and ``make handoff-check-bad`` plants one fault in a copy of each view, which
-the check must name. All three ran in the release build, ``make signoff``
-of commit ``5476a60`` (``make -k handoff handoff-check handoff-check-bad``).
+the check must name. ``make signoff`` runs all three (``make -k handoff
+handoff-check handoff-check-bad``).
 
 LEF against GDS and floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -787,9 +788,10 @@ every port. Without derates, the view must give the flat top's slack within
 keeps for the difference between its own estimates and extraction, so the
 view's error at a port stays below what the flow allows for its own.
 
-In the fixes build the check passes at SS and at FF, with the largest
-difference without derates 5.4 ps at SS (``rst_n``, hold) and 2.5 ps at FF.
-In the release build of release 1.1 (``make handoff-check`` in ``make
+In the sign-off build the check passes at SS and at FF, with the largest
+difference without derates 3.9 ps at SS (``ring_si``, hold) and 3.2 ps at
+FF (``dma1_rsp_rdata[55]``, hold). In the release build of
+release 1.1 (``make handoff-check`` in ``make
 signoff`` of commit ``184cae2``) it passed too. The worst differences by
 interface, view less flat top, without derates:
 
@@ -916,8 +918,8 @@ Estimates
 Open items
 ----------
 
-``signoff/pending`` is empty in the C24 build, as it was in the fixes
-build. One weakness stays listed in *Houilles-PEA design review*:
+``signoff/pending`` is empty, and the sign-off build passes without a
+pending row. One weakness stays listed in *Houilles-PEA design review*:
 
 * The flow's own tile views, on which the top was built, differ from the flat
   tiles on the link and scan ports (design review C20). The hand-off views

@@ -6,8 +6,9 @@ logic. We measure it at TT (0.7 V, 25 C) on the final netlists with
 extracted wires, in the three workloads of the testbench that the
 *Houilles-PEA specification* defines under *Power workloads*: full load,
 idle and partial load. The figures below are those of the final tile and
-top of the release build, ``make signoff`` of commit ``5476a60`` in a clean
-clone (SIGNOFF PASS at both levels; *Runs*, section *Release build*).
+top of the sign-off build, ``make signoff`` of commit ``ea9a8c4`` in a clean
+clone (SIGNOFF PASS at both levels; README, section *Status*), unless a
+sentence names another run.
 
 Method
 ------
@@ -99,16 +100,16 @@ Top level
      - Total (estimate)
    * - full load
      - 86.27
-     - 6.40
-     - 92.67
+     - 6.41
+     - 92.68
      - 59.50
-     - 152.17
+     - 152.18
    * - idle
      - 4.96
-     - 2.13
-     - 7.09
+     - 2.26
+     - 7.22
      - 2.80
-     - 9.89
+     - 10.02
    * - partial
      - 15.68
      - 4.84
@@ -120,11 +121,11 @@ The top's own cells are low in this table. About 12,000 input pins of the
 top's cells read no activity from our VCD although it carries their
 transitions, so their internal power is missing. Sign-off's activity in the
 same window gave the top's own cells 10.66 mW at full load on the top of
-commit ``f1edcee``, against 6.18 mW in our figure of that build (6.40 mW in
-this one). The targets held either way there: with 10.66 mW at full load and
+commit ``f1edcee``, against 6.18 mW in our figure of that build (6.41 mW in
+the sign-off build). The targets held either way there: with 10.66 mW at full load and
 the idle and partial figures of the top's own cells raised in the same
 proportion, idle would have been 8.3% and partial load 32.6%. That
-comparison was not made again on this build.
+comparison was not made again on the sign-off build.
 
 Ratios
 ------
@@ -139,7 +140,7 @@ Ratios
    * - idle standard-cell power over full-load standard-cell power
      - at most 15%
      - 5.7%
-     - 7.7%
+     - 7.8%
    * - partial-load total power over full-load total power
      - at most 50%
      - 29.8% (estimate)
@@ -151,9 +152,9 @@ top before the partial ratio reached 50%, and draw 20.52 mW (48.39 mW
 allowed, ``partial_margin_pct 18.3``).
 
 Run: ``make power-ratios`` (8 threads) in ``make signoff`` of commit
-``5476a60``, on the final netlists and SPEF of both levels
+``ea9a8c4``, on the final netlists and SPEF of both levels
 (``PASS``; ``pea_tile idle_cells_pct 5.7``, ``partial_total_pct 29.8``;
-``pea_top idle_cells_pct 7.7``, ``partial_total_pct 31.7``). Its outputs are
+``pea_top idle_cells_pct 7.8``, ``partial_total_pct 31.7``). Its outputs are
 ``build/power/ratios.txt`` and the ``power_pea_*.tsv`` tables beside it.
 
 Full load for the IR checks
@@ -172,7 +173,7 @@ for the top).
      - Power used
      - Drop VDD, VSS
      - Limit
-   * - ``make ir-maps`` in the C24 build (README, section *Status*)
+   * - ``make ir-maps`` in the sign-off build
      - ``pea_tile``
      - 1.25 x the tile's own figure (10.80 mW for ``u_tile_0``)
      - 0.60%, 0.59%
@@ -197,22 +198,19 @@ The top is fed from 49 bumps on one 50 um lattice, VDD and VSS alternating
 (*Houilles-PEA integration notes*, section "Supply and bumps"). The sums of
 the levels at 1.25 x full load are 2.22% for VDD and 2.27% for VSS, under
 the 3% limit (``make ir-maps``: ``VDD sum of pea_tile and pea_top at 1.25 x
-full load: 2.22% (limit 3.0%)``). The top's maps of the C24 build are
-``doc/images/pea_top_ir_vdd_c24.png`` and ``pea_top_ir_vss_c24.png``; the
-tile's, the same layout as in the fixes build, are
-``doc/images/pea_tile_ir_vdd_fixes.png`` and ``pea_tile_ir_vss_fixes.png``.
+full load: 2.22% (limit 3.0%)``). The maps of the sign-off build are
+``doc/images/pea_top_ir_vdd_signoff.png``, ``pea_top_ir_vss_signoff.png``,
+``pea_tile_ir_vdd_signoff.png`` and ``pea_tile_ir_vss_signoff.png``.
 Sign-off puts the top's worst VDD drop at ``delaybuf_28_clk`` (246.348,
 214.65 um) and its worst VSS drop at ``clkbuf_0_clk`` (160.866, 162 um).
-The fixes build, whose top predates the C24 mend, gave 1.54% and 1.39% at
-the top in ``make ir-maps`` and 1.09% and 1.02% at sign-off.
 
-.. image:: images/pea_top_ir_vdd_c24.png
+.. image:: images/pea_top_ir_vdd_signoff.png
    :width: 360
-   :alt: pea_top VDD drop at 1.25 x full load, C24 build
+   :alt: pea_top VDD drop at 1.25 x full load, sign-off build
 
-.. image:: images/pea_tile_ir_vdd_fixes.png
+.. image:: images/pea_tile_ir_vdd_signoff.png
    :width: 360
-   :alt: pea_tile VDD drop at 1.25 x full load, fixes build
+   :alt: pea_tile VDD drop at 1.25 x full load, sign-off build
 
 The build of commit ``92a2d35`` summed 3.36% for VDD, over the limit, with
 the peak at a relay buffer on the die's east edge; the closure's later
@@ -226,7 +224,7 @@ adds the stated enabled figure (``power.macro_mw`` in the locked limits),
 and each tile at the power of the tile's own sign-off run.
 
 The top's sign-off figure with the window and each tile at its own run's
-10.81 mW is 223.12 mW in the release build. Inside ``make signoff`` of
+10.81 mW is 223.19 mW in the sign-off build. Inside ``make signoff`` of
 commit ``92a2d35`` the
 top's run started while the tile's run was still writing its report, found
 none, and counted the tiles at zero (136.65 mW, IR 1.70% and 1.20%), as an

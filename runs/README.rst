@@ -649,19 +649,25 @@ this table.
      - 0
      - 5,878.7 / 103,279 die
      - 20,550 / 14,167 synthesized
+   * - bist_stopped_flag (sign-off build: make signoff of ``ea9a8c4`` in a clean clone, 210 minutes, no stop or change)
+     - both
+     - final, sign-off: tile PASS 26, top PASS 28; port skew 44.2 ps at SS; every own check passes (flat link hold +18.8 ps at FF); both levels' final DEF and netlist and the top's scan, global-route, routed, repaired and final databases byte for byte those of the C24 build
+     - +4.2 / +16.9
+     - 0
+     - +3.8 / +7.5
+     - 0
+     - 0
+     - 5,878.7 / 103,279 die
+     - 20,550 / 14,167 synthesized
 
 Present databases
 -----------------
 
 No database of this project is kept between sessions; each is rebuilt from
-the committed files. The last build that passed at both levels is the C24
-build (*BIST stopped flag after a stopped run*): the clone of the fixes
-build, brought forward in steps to ``eee3bc0``, whose last run (the top's
-final stage and everything after it) ended ``make signoff: every step
-passed``. Its tile is built from the same inputs as in releases 1.0
-(``v1.0``) and 1.1 (``v1.1``) and the fixes build, with the same sign-off
-figures. A clean ``make signoff`` of ``eee3bc0`` in a fresh clone was
-started and had not ended when this was written. The tile outline is 64.8
+the committed files. The present layout of both levels is that of the
+sign-off build (*BIST stopped flag after a stopped run*, section *The
+sign-off build*): one ``make signoff`` of ``ea9a8c4`` in a clean clone,
+which ended ``make signoff: every step passed``. The tile outline is 64.8
 x 90.72 um (1.40) and the top's die 318.762 x 324.000 um (*Tile outline at
 1.4 to 1*).
 
@@ -671,14 +677,11 @@ Open items
 Open items stand in ``signoff/pending`` with their figures. The bench has no
 open item (``tb/pending`` is not used).
 
-``signoff/pending`` is empty: the top's clocks, DRC and LVS rows of the
-build of ``241beee`` closed in the build of ``46447ad``, where the sign-off
-command asked for their removal, and the C24 build passes without them.
-``signoff run --release`` passes at both levels on the C24 build (27 and
-29 checks). Not run on it: one uninterrupted ``make signoff`` of its commit
-(started, not ended). The flow's own tile
-views stay as they are (design review C20); the top's ECO now keeps 35 ps
-of hold at the tiles' link inputs in the views for that difference.
+``signoff/pending`` is empty, and the sign-off build passes without a
+pending row. ``signoff run --release`` passes at both levels on it (27 and
+29 checks). The flow's own tile views stay as they are (design review
+C20); the top's ECO keeps 35 ps of hold at the tiles' link inputs in the
+views for that difference.
 
 Weaknesses of the checks that are not pending rows are listed in
 *Houilles-PEA own checks*, section *Weaknesses*. What each run did not run

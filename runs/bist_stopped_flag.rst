@@ -321,3 +321,65 @@ lists none).
 
 Not run: the bench cases with a second core reset longer than one cycle,
 and the new cases on a netlist outside the sign-off command's ``gatesim``.
+
+The sign-off build
+------------------
+
+``make signoff`` of ``ea9a8c4`` in a clean clone (``git clone`` of the
+repository, an empty ``build/``, 8 threads a run, ``SIGNOFF_JOBS`` 4, an
+environment of ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and
+``HOME`` only), started at 02:08 on 2026-12-26 and run without a stop, a
+restart or a change. No timestamp was set by hand and no database was taken
+from another run. It ran 210 minutes and ended ``make signoff: wall time
+210 minutes`` and ``make signoff: every step passed``. ``ea9a8c4`` differs
+from ``eee3bc0`` in records only. The clean ``make signoff`` of ``eee3bc0`` started at
+00:30 on 2026-12-26 (previous section) stopped with its session in the top's
+scan stage, after its tile had given ``SIGNOFF PASS pea_tile: 26 passed``
+with the same tile ``final.def`` and ``final.v`` (``cmp``).
+
+* Tile: ``SIGNOFF PASS pea_tile: 26 passed``: setup +4.2 ps, hold
+  +3.8 ps, 10.806 mW, 20,550 synthesized cells. Its ``final.def`` and
+  ``final.v`` are byte for byte those of the C24 build, whose tile is that
+  of the fixes build (``cmp``). So the tile's stages, run here on the flow of
+  ``ea9a8c4``, give the tile that the C24 build took from the fixes build,
+  which the C24 build rested on a reading of the code for.
+* Top: ``SIGNOFF PASS pea_top: 28 passed``. Functional setup +16.9 ps at
+  SS, hold +7.5 ps at FF, port skew 44.2 ps at SS (46.7 ps at TT and FF)
+  with no register over the bar; shift setup +994.3 ps at SS, hold +7.5 ps
+  at FF; IR drop 0.99% VDD (6.91 mV at ``delaybuf_28_clk``) and 1.10% VSS
+  (7.72 mV at ``clkbuf_0_clk``); 223.19 mW; wire 933,934 um; 14,167
+  synthesized cells.
+* The top's ``6_scan.odb``, ``8_grt.odb``, ``9_route.odb``,
+  ``10_repair.odb``, ``final.odb``, ``final.def`` and ``final.v`` are byte
+  for byte those of the C24 build (``cmp``). Its ``final.gds`` differs only
+  in the dates of its library and structure records: a digest of every
+  record with those dates left out is the same for both files.
+* Flat timing passes in all four runs. At FF in the functional mode the
+  flat top holds by +5.0 ps overall and the link paths by +18.8 ps (43.0 ps
+  in the views).
+* Every other own check passes: scan shift through every chain of both
+  final netlists (top chains 3,132 to 3,141 flops, the ring chain 116), BIST
+  through the ring (``a000000005`` clean, ``a010000005`` with the planted
+  fault), xcheck, the flow gate in shift on both final layouts, the
+  hand-off check at SS and FF (largest nominal difference 3.9 ps at SS and
+  3.2 ps at FF), SLVT shares 11.3% and 8.4%, power ratios (idle 5.7% and
+  7.8%, partial 29.8% and 31.7%) and the IR maps (top 1.62% VDD and 1.68% VSS
+  at 1.25 x full load, sums 2.22% and 2.27%). Each planted fault failed as
+  it must.
+* The routed top's picture (``make pea_top-route-picture``) and the IR maps
+  are byte for byte those committed from the C24 build.
+
+``signoff run --release`` at each level on this build, each with its own
+``--out`` outside the clone, 05:40 to 05:56, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS pea_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pea_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` is not applicable in the clone; ``signoff lock`` in the working
+checkout gives ``LOCK PASS``.
+
+Not run on this build: the bench cases with a second core reset longer
+than one cycle, and the new cases on a netlist outside the sign-off
+command's ``gatesim``.
